@@ -10,24 +10,33 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 .DEFAULT_GOAL := all
 .SECONDARY:
 .DELETE_ON_ERROR:
-.PHONY: all pipe slice synth check clean model pictures FORCE
+.PHONY: all pipe slice synth check signoff clean model pictures FORCE
 
 # Stages that have a script, in flow order
 STAGE_PRODUCT.floorplan := 2_1_floorplan.odb
 STAGE_PRODUCT.pdn := 2_2_pdn.odb
 STAGE_PRODUCT.place := 3_place.odb
+STAGE_PRODUCT.cts := 4_cts.odb
+STAGE_PRODUCT.route := 5_2_route.odb
+STAGE_PRODUCT.finish := 6_final.odb
 STAGE_INPUT.floorplan := 1_synth.v
 STAGE_INPUT.pdn := 2_1_floorplan.odb
 STAGE_INPUT.place := 2_2_pdn.odb
-STAGES := $(foreach stage,floorplan pdn place,$(if $(wildcard flow/$(stage).tcl),$(stage)))
-LAST_PRODUCT = $(if $(STAGES),$(STAGE_PRODUCT.$(lastword $(STAGES))),1_synth.v)
+STAGE_INPUT.cts := 3_place.odb
+STAGE_INPUT.route := 4_cts.odb
+STAGE_INPUT.finish := 5_2_route.odb
+STAGES := floorplan pdn place cts route finish
+LAST_PRODUCT := 6_final.odb
+
+# CI runs the partition through placement only
+CI_PRODUCT := 3_place.odb
 
 all: pipe slice
 
 pipe: $(BUILD)/qtm_pipe/$(LAST_PRODUCT)
 
-# The top waits for the partition's abstract, which the placement stage writes.
-slice: $(BUILD)/qtm_slice/1_synth.v $(if $(wildcard flow/place.tcl),$(BUILD)/qtm_slice/$(LAST_PRODUCT))
+# The top waits for the routed partition's views, which its finish stage writes.
+slice: $(BUILD)/qtm_slice/$(LAST_PRODUCT)
 
 synth: $(BUILD)/qtm_pipe/1_synth.v $(BUILD)/qtm_slice/1_synth.v
 
@@ -66,7 +75,8 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth
 
 # OpenROAD stages
 # Each reads the product of the stage before and writes its own.
-STAGE_SCRIPTS = flow/common.tcl flow/scan_swap.tcl $(wildcard flow/setup_layout.tcl) $(wildcard flow/constraints/$(1).*.sdc)
+STAGE_SCRIPTS = flow/common.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/setup_layout.tcl flow/views.tcl \
+  $(if $(filter qtm_slice,$(1)),flow/clock_tree_top.tcl) $(wildcard flow/constraints/$(1).*.sdc)
 
 define openroad_stage
 $$(BUILD)/%/stamps/$(1): $$(BUILD)/%/$(STAGE_INPUT.$(1)) FORCE
@@ -82,9 +92,11 @@ $$(BUILD)/%/$(STAGE_PRODUCT.$(1)): $$(BUILD)/%/stamps/$(1)
 endef
 $(foreach stage,$(STAGES),$(eval $(call openroad_stage,$(stage))))
 
-# The top reads the partition's abstract and timing view, which its placement writes
-PARTITION_VIEWS.qtm_slice = $(BUILD)/qtm_pipe/qtm_pipe.lef $(BUILD)/qtm_pipe/qtm_pipe_SS.lib
-$(BUILD)/qtm_slice/stamps/floorplan: $(BUILD)/qtm_pipe/$(LAST_PRODUCT)
+# The top reads the routed partition's abstract, timing views and GDS
+PIPE_VIEWS := $(addprefix $(BUILD)/qtm_pipe/views/,qtm_pipe.lef qtm_pipe.gds qtm_pipe_SS.lib qtm_pipe_TT.lib qtm_pipe_FF.lib)
+PARTITION_VIEWS.qtm_slice = $(PIPE_VIEWS)
+$(PIPE_VIEWS): $(BUILD)/qtm_pipe/6_final.odb
+$(BUILD)/qtm_slice/stamps/floorplan: $(BUILD)/qtm_pipe/6_final.odb
 
 # CI checks
 # Each runs on its own, and a failure does not stop the others.
@@ -108,9 +120,9 @@ check-bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants
 
 # Flow through global placement of the partition, judged in a fresh session
-check-flow-%: $(BUILD)/%/$(LAST_PRODUCT)
+check-flow-%: $(BUILD)/%/$(CI_PRODUCT)
 	@mkdir -p $(BUILD)/$*/logs
-	echo "source flow/common.tcl; check_stage $(basename $(LAST_PRODUCT))" \
+	echo "source flow/common.tcl; check_stage $(basename $(CI_PRODUCT))" \
 	  | LEVEL=$* BUILD_DIR=$(BUILD)/$* FLOW_DIR=flow $(OPENROAD) > $(BUILD)/$*/logs/check_flow.log 2>&1 \
 	  || { tail -30 $(BUILD)/$*/logs/check_flow.log; exit 1; }
 	@grep -E '^(check_stage|\[WARNING STA)' $(BUILD)/$*/logs/check_flow.log || true
@@ -120,11 +132,48 @@ check-flow-%: $(BUILD)/%/$(LAST_PRODUCT)
 # The partition's database comes from check-flow, which runs first, so a failed
 # placement is not tried twice.
 check-early-qtm_pipe:
-	@test -f $(BUILD)/qtm_pipe/$(LAST_PRODUCT) || { echo "no $(BUILD)/qtm_pipe/$(LAST_PRODUCT) to judge"; exit 1; }
-	signoff run signoff/qtm_pipe.toml --early $(BUILD)/qtm_pipe/$(LAST_PRODUCT)
+	@test -f $(BUILD)/qtm_pipe/$(CI_PRODUCT) || { echo "no $(BUILD)/qtm_pipe/$(CI_PRODUCT) to judge"; exit 1; }
+	signoff run signoff/qtm_pipe.toml --early $(BUILD)/qtm_pipe/$(CI_PRODUCT)
 
 check-early-qtm_slice: $(BUILD)/qtm_slice/1_synth.v
 	signoff run signoff/qtm_slice.toml --early $<
+
+# Sign-off
+# Both levels to GDS, the sign-off command at each, then the project's own
+# checks on the final layouts. Each item runs on its own and the summary
+# counts the failures.
+SIGNOFF_ITEMS := signoff-qtm_pipe signoff-qtm_slice scan-qtm_pipe scan-qtm_slice \
+  layout-qtm_pipe layout-qtm_slice four-state
+
+signoff: pipe slice
+	@passed=0; failed=0; \
+	for item in $(SIGNOFF_ITEMS); do \
+	  echo "== $$item"; \
+	  if $(MAKE) --no-print-directory own-$$item; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "FAILED $$item"; \
+	  fi; \
+	done; \
+	mkdir -p $(BUILD)/check; \
+	echo "signoff: $$passed passed, $$failed failed" | tee $(BUILD)/check/signoff.txt; \
+	[ $$failed -eq 0 ]
+
+own-signoff-%:
+	signoff run signoff/$*.toml
+
+own-scan-qtm_pipe:
+	scripts/scan_shift.sh qtm_pipe $(BUILD)/qtm_pipe/6_final.v $(BUILD)/qtm_pipe/scan_chains.txt
+
+own-scan-qtm_slice:
+	scripts/scan_shift.sh qtm_slice $(BUILD)/qtm_slice/6_final.v $(BUILD)/qtm_slice/scan_chains.txt \
+	  $(BUILD)/qtm_pipe/6_final.v $(BUILD)/qtm_pipe/scan_chains.txt
+
+own-layout-%:
+	CHECK_DB=$(BUILD)/$*/6_final.odb LEVEL=$* BUILD_DIR=$(BUILD)/$* FLOW_DIR=flow $(OPENROAD) scripts/check_floorplan.tcl
+
+own-four-state:
+	scripts/four_state.sh
 
 # Layout pictures of the placed levels, committed in runs/
 pictures: $(BUILD)/qtm_pipe/3_place.odb $(BUILD)/qtm_slice/3_place.odb

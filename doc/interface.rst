@@ -41,13 +41,17 @@ ahb_hrdata        out    32      Read data
 irq_burst         out    1       Burst log interrupt, level
 scan_en           in     1       Scan shift enable, 0 in functional mode
 test_mode         in     1       Test mode, 0 in functional mode
-scan_in           in     40      Scan chain inputs
-scan_out          out    40      Scan chain outputs
+scan_in           in     49      Scan chain inputs
+scan_out          out    49      Scan chain outputs
 ================  =====  ======  ============================================================
 
-Scan chains 0 to 31 belong to the partitions, eight each (pipe k owns chains
-8k to 8k+7), and chains 32 to 39 to the slice's own logic. Chain 39 holds the
-``hclk`` flops. ``scan_out`` is driven low until scan is inserted.
+Scan chains 0 to 35 belong to the partitions, nine each (pipe k owns chains
+9k to 9k+8), and chains 36 to 48 to the slice's own logic. Chain 48 holds the
+``hclk`` flops. Each chain holds the flops of one clock and starts and ends on
+a scan flop. ``scan_out`` is driven low in the RTL and takes the chains' last
+flops at scan insertion. Because the ASAP7 scan flop has only an inverted
+output, the bits of a chain alternate in polarity, and a tester reads the
+scan-out value of each flop from its position in the chain.
 
 Resets
 ------
@@ -346,8 +350,8 @@ core_clk        in     1      Core clock
 rst_n           in     1      Synchronous reset, active low, from the slice
 scan_en         in     1      Scan shift enable
 test_mode       in     1      Test mode
-scan_in         in     8      Scan chain inputs
-scan_out        out    8      Scan chain outputs
+scan_in         in     9      Scan chain inputs
+scan_out        out    9      Scan chain outputs
 evt_valid       in     1      Event
 evt_queue       in     9      Queue
 evt_delta       in     7      Signed delta

@@ -433,11 +433,14 @@ the macros 10%. Setup is timed at SS (0.63 V, 100 C), hold at SS and FF.
 In shift mode ``scan_en`` and ``test_mode`` are held at 1 by case analysis,
 and at 0 in func. The design has full scan and clock gates with a test enable
 (``qtm_clock_gate``). Only the reset synchroniser uses an asynchronous reset,
-because the ASAP7 scan flops have none. There are 40 chains of at most 380
-flops, each in one clock domain, 20 below the requirements' limit of 400.
-Pipe k owns chains 8k to 8k + 7, and chains 32 to 39 belong to the top, with
-the ``hclk`` flops on chain 39. A partition can thus hold up to 3,040 flops
-and the top's core logic up to 2,660 before more chains are needed.
+because the ASAP7 scan flops have none. Chains hold at most 380 flops, each
+in one clock domain, 20 below the requirements' limit of 400. The first
+synthesis gave 3,158 flops in a partition and about 4,250 ``core_clk`` and 125
+``hclk`` scan flops at the top, so a partition has nine chains (about 351
+flops each) and the top thirteen: twelve of ``core_clk`` (about 354 each) and
+one of ``hclk``. That makes 49 in all. Pipe k owns chains 9k to 9k + 8,
+chains 36 to 47 belong to the top's core logic and chain 48 to the ``hclk``
+flops.
 
 Floorplan
 ---------

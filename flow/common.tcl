@@ -43,6 +43,7 @@ proc macro_views {} {
 }
 
 set partition_dir [file dirname $build_dir]/qtm_pipe
+set partition_views $partition_dir/views
 
 proc read_platform_lefs {} {
     read_lef $::platform/lef/asap7_tech_1x_201209.lef
@@ -53,7 +54,7 @@ proc read_platform_lefs {} {
         read_lef [lindex $view 1]
     }
     if {$::level eq "qtm_slice"} {
-        read_lef $::partition_dir/qtm_pipe.lef
+        read_lef $::partition_views/qtm_pipe.lef
     }
 }
 
@@ -72,7 +73,7 @@ proc read_corner_libraries {corners} {
             lappend files [lindex $view 2]
         }
         if {$::level eq "qtm_slice"} {
-            lappend files $::partition_dir/qtm_pipe_$corner.lib
+            lappend files $::partition_views/qtm_pipe_$corner.lib
         }
         foreach file $files {
             if {$several} {
@@ -147,6 +148,7 @@ proc save_stage {name} {
 }
 
 source $flow_dir/scan_swap.tcl
+source $flow_dir/scan_stitch.tcl
 
 # Flow checks on a stage's product
 # Counts unconstrained endpoints and other setup faults, illegal placement, misplaced

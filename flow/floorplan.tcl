@@ -254,8 +254,10 @@ if {$level eq "qtm_pipe"} {
   # Pins
   # Events enter on the north edge over the update pipeline, and every
   # other port on the west edge, with the clock at its middle.
-  set clock_y [snap [expr {$die_height / 2}] 0.048]
-  place_pin -pin_name core_clk -layer M4 -location [list 0 $clock_y] -pin_size {0.024 0.5} -force_to_die_boundary
+  # The pin is centred on an M4 track and as long as the placer's own pins,
+  # or the router finds no access point on it.
+  set clock_y [expr {[snap [expr {$die_height / 2}] 0.048] + 0.012}]
+  place_pin -pin_name core_clk -layer M4 -location [list 0.042 $clock_y] -pin_size {0.084 0.024} -force_to_die_boundary
   set north_pins {}
   set west_pins {}
   foreach bterm [$block getBTerms] {
@@ -414,8 +416,11 @@ if {$level eq "qtm_pipe"} {
   # Event ports above their partitions in pipe order, AHB, timer and
   # interrupt on the west edge, clock and reset at the south-west corner,
   # scan on the south edge under the column.
-  place_pin -pin_name core_clk -layer M4 -location [list 0 [expr {$margin + 1.0}]] -pin_size {0.024 0.5} -force_to_die_boundary
-  place_pin -pin_name core_rst_n -layer M4 -location [list 0 [expr {$margin + 2.0}]] -pin_size {0.024 0.5} -force_to_die_boundary
+  # Both pins are centred on M4 tracks and as long as the placer's own pins,
+  # or the router finds no access point on them.
+  set clock_y [expr {[snap [expr {$margin + 1.0}] 0.048] + 0.012}]
+  place_pin -pin_name core_clk -layer M4 -location [list 0.042 $clock_y] -pin_size {0.084 0.024} -force_to_die_boundary
+  place_pin -pin_name core_rst_n -layer M4 -location [list 0.042 [expr {$clock_y + 0.96}]] -pin_size {0.084 0.024} -force_to_die_boundary
   for {set k 0} {$k < 4} {incr k} {
     set span_x [expr {$k < 2 ? $column_a : $column_b}]
     set x0 [expr {$span_x + ($k % 2) * $pipe_width / 2 + 2}]

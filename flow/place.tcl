@@ -23,6 +23,11 @@ foreach blockage $region_blockages {
 }
 save_stage 3_1_gpl
 
+# Scan chains
+# Stitched by location once the flops have their global places, so that the
+# repairs below buffer and legalise the chain wires too.
+stitch_scan_chains
+
 # Channel buffers
 # At the top, a repeater that lands in a declared channel region joins
 # that region's group, so legalisation keeps it there. Other cells are
@@ -50,11 +55,12 @@ proc claim_channel_buffers {} {
 }
 
 # Electrical repair
-# The test pins are released while the nets are repaired, so the scan enable gets its
-# buffer tree. Under case analysis its net is constant and would be left with a
-# slew of 21 ns.
+# The test pins are released while the ports are buffered and the nets repaired, so
+# the scan enable gets its port buffer and tree. Under case analysis its net is
+# constant and would be left with a slew of 21 ns.
 set test_pins [get_ports {scan_en test_mode}]
 unset_case_analysis $test_pins
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 $test_pins
@@ -92,26 +98,6 @@ detailed_placement -max_displacement {200 100}
 optimize_mirroring
 check_placement -verbose
 save_stage 3_place
-
-# Partition views for the top
-# The abstract blocks M1 to M6 wherever the partition uses them, so the top
-# routes over it on M7 only. The timing model is the slow corner's. Its
-# clock tree paths are zeroed, because the writer times the unbuffered
-# clock net (1 to 3 ns) even with ideal clocks, while the top is still
-# timed with ideal clocks too.
-if {$level eq "qtm_pipe"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/qtm_pipe.lef
-  set model_file $build_dir/qtm_pipe_SS.lib
-  write_timing_model -library_name qtm_pipe_SS -cell_name qtm_pipe $model_file
-  set model [open $model_file]
-  set text [read $model]
-  close $model
-  regsub -all {(timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*} \
-    $text {\10.0\30.0} text
-  set model [open $model_file w]
-  puts -nonewline $model $text
-  close $model
-}
 
 # Reports at SS
 estimate_parasitics -placement

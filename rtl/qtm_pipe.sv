@@ -8,9 +8,9 @@ module qtm_pipe #(
   input  logic        test_mode,
   // Chains are stitched at scan insertion.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]  scan_in,
+  input  logic [8:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [7:0]  scan_out,
+  output logic [8:0]  scan_out,
 
   input  logic        evt_valid,
   input  logic [8:0]  evt_queue,
@@ -45,7 +45,7 @@ module qtm_pipe #(
   logic test_enable;
 
   assign test_enable = scan_en || test_mode;
-  assign scan_out = 8'd0;
+  assign scan_out = 9'd0;
 
   logic             ready;
   logic             flip;

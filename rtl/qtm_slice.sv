@@ -36,11 +36,11 @@ module qtm_slice (
   output logic        irq_burst,
   input  logic        scan_en,
   input  logic        test_mode,
-  // Chains 32 to 39 are connected at scan insertion
+  // Chains 36 to 48 are connected at scan insertion
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [39:0] scan_in,
+  input  logic [48:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [39:0] scan_out
+  output logic [48:0] scan_out
 );
 
   logic                  core_reset_n;
@@ -266,8 +266,8 @@ module qtm_slice (
     .rst_n        (pipe_reset_n[0]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[7:0]),
-    .scan_out     (scan_out[7:0]),
+    .scan_in      (scan_in[8:0]),
+    .scan_out     (scan_out[8:0]),
     .evt_valid    (evt0_valid),
     .evt_queue    (evt0_queue),
     .evt_delta    (evt0_delta),
@@ -299,8 +299,8 @@ module qtm_slice (
     .rst_n        (pipe_reset_n[1]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[15:8]),
-    .scan_out     (scan_out[15:8]),
+    .scan_in      (scan_in[17:9]),
+    .scan_out     (scan_out[17:9]),
     .evt_valid    (evt1_valid),
     .evt_queue    (evt1_queue),
     .evt_delta    (evt1_delta),
@@ -332,8 +332,8 @@ module qtm_slice (
     .rst_n        (pipe_reset_n[2]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[23:16]),
-    .scan_out     (scan_out[23:16]),
+    .scan_in      (scan_in[26:18]),
+    .scan_out     (scan_out[26:18]),
     .evt_valid    (evt2_valid),
     .evt_queue    (evt2_queue),
     .evt_delta    (evt2_delta),
@@ -365,8 +365,8 @@ module qtm_slice (
     .rst_n        (pipe_reset_n[3]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[31:24]),
-    .scan_out     (scan_out[31:24]),
+    .scan_in      (scan_in[35:27]),
+    .scan_out     (scan_out[35:27]),
     .evt_valid    (evt3_valid),
     .evt_queue    (evt3_queue),
     .evt_delta    (evt3_delta),
@@ -394,6 +394,6 @@ module qtm_slice (
   );
 
   // Slice chains, stitched at scan insertion
-  assign scan_out[39:32] = 8'd0;
+  assign scan_out[48:36] = 13'd0;
 
 endmodule

@@ -410,4 +410,222 @@ foreach net_name {VDD VSS} {
   result $grid_ok "$net_name grid connects every shape and supply pin [expr {$grid_ok ? {} : $message}]"
 }
 
+# Scan chains
+# Each chain is read from the database, from its scan_in port through one SI
+# after another, across any buffers that repair added, and must end on its
+# scan_out port. At the top, bits 0 to 35 belong to the partitions.
+if {$level eq "qtm_pipe"} {
+  set own_first 0
+  set own_last 8
+} else {
+  set own_first 36
+  set own_last 48
+}
+set planned [expr {$own_last - $own_first + 1}]
+set synchroniser_file $build_dir/synchronisers.txt
+if {![file readable $synchroniser_file]} {
+  abort "cannot read $synchroniser_file"
+}
+set synchronisers {}
+set list [open $synchroniser_file]
+foreach name [split [read $list] \n] {
+  if {$name ne ""} {
+    dict set synchronisers $name 1
+  }
+}
+close $list
+
+proc scan_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend loads [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$master eq "qtm_pipe" && [string match scan_in* $pin]} {
+        lappend loads [list partition $inst $pin]
+      } elseif {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend loads [list flop $inst]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+proc scan_clock {inst} {
+  global clock_sources
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return none
+  }
+  set key [$net getName]
+  if {[info exists clock_sources($key)]} {
+    return $clock_sources($key)
+  }
+  set source unknown
+  set inverted 0
+  for {set step 0} {$step < 64 && $net ne "NULL" && $source eq "unknown"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set source [$bterm getName]
+      }
+    }
+    set next NULL
+    foreach driver [$net getITerms] {
+      if {[$driver getIoType] ne "OUTPUT"} {
+        continue
+      }
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if {[string match ICG* $master]} {
+        set next [[$cell findITerm CLK] getNet]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        set next [[$cell findITerm A] getNet]
+      } elseif {[regexp {^(INV|CKINV)} $master]} {
+        set next [[$cell findITerm A] getNet]
+        set inverted [expr {!$inverted}]
+      }
+    }
+    set net $next
+  }
+  if {$inverted} {
+    append source _inverted
+  }
+  set clock_sources($key) $source
+  return $source
+}
+
+set chain_members {}
+set chains_found 0
+set broken {}
+set longest 0
+set mixed {}
+set synchronised {}
+for {set index $own_first} {$index <= $own_last} {incr index} {
+  set port [$block findBTerm "scan_in\[$index\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    lappend broken "scan_in\[$index\] missing or unconnected"
+    continue
+  }
+  set loads [scan_loads [$port getNet]]
+  set flops {}
+  while {1} {
+    set next {}
+    set ports {}
+    foreach load $loads {
+      if {[lindex $load 0] eq "flop"} {
+        lappend next [lindex $load 1]
+      } elseif {[lindex $load 0] eq "port"} {
+        lappend ports [lindex $load 1]
+      }
+    }
+    if {[llength $flops] && ![llength $next] && $ports eq [list "scan_out\[$index\]"]} {
+      break
+    }
+    if {[llength $next] != 1 || [llength $ports]} {
+      lappend broken "chain $index stops after [llength $flops] flops at [llength $next] SI pins and ports [join $ports]"
+      break
+    }
+    set flop [lindex $next 0]
+    if {[dict exists $chain_members $flop]} {
+      lappend broken "chain $index reaches [$flop getName] of chain [dict get $chain_members $flop]"
+      break
+    }
+    dict set chain_members $flop $index
+    lappend flops $flop
+    set loads [scan_loads [[$flop findITerm QN] getNet]]
+  }
+  if {[llength $flops]} {
+    incr chains_found
+  }
+  set longest [expr {max($longest, [llength $flops])}]
+  set clocks {}
+  foreach flop $flops {
+    dict incr clocks [scan_clock $flop]
+    if {[dict exists $synchronisers [string map {\\ {}} [$flop getName]]]} {
+      lappend synchronised [$flop getName]
+    }
+  }
+  if {[dict size $clocks] != 1 || [lindex [dict keys $clocks] 0] ni {core_clk hclk}} {
+    lappend mixed "chain $index ($clocks)"
+  }
+}
+result [expr {$chains_found == $planned}] "$chains_found of $planned own chains start on scan_in\[$own_first:$own_last\]"
+result [expr {[llength $broken] == 0}] "every own chain ends on its scan_out, driven by its last flop [lrange $broken 0 3]"
+result [expr {$longest > 0 && $longest <= 380}] "at most 380 flops in a chain (longest $longest)"
+result [expr {[llength $mixed] == 0}] "one clock per chain, core_clk or hclk [lrange $mixed 0 3]"
+result [expr {[llength $synchronised] == 0}] "no synchroniser in a chain [lrange $synchronised 0 3]"
+set scan_flops 0
+set outside {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+    if {![dict exists $chain_members $inst]} {
+      lappend outside [$inst getName]
+    }
+  }
+}
+result [expr {$scan_flops > 0 && [llength $outside] == 0}] \
+  "[expr {$scan_flops - [llength $outside]}] of $scan_flops scan flops in a chain [lrange $outside 0 3]"
+
+# Partition chains pass the top unstitched, bits 9k to 9k + 8 to one partition each.
+if {$level eq "qtm_slice"} {
+  set misrouted {}
+  set owners {}
+  for {set index 0} {$index < 36} {incr index} {
+    set group [expr {$index / 9}]
+    set pin "scan_in\[[expr {$index % 9}]\]"
+    set port [$block findBTerm "scan_in\[$index\]"]
+    set targets {}
+    if {$port ne "NULL"} {
+      foreach load [scan_loads [$port getNet]] {
+        lappend targets $load
+      }
+    }
+    if {[llength $targets] != 1 || [lindex $targets 0 0] ne "partition" || [lindex $targets 0 2] ne $pin} {
+      lappend misrouted "scan_in\[$index\]"
+      continue
+    }
+    set partition [lindex $targets 0 1]
+    if {![dict exists $owners $group]} {
+      dict set owners $group $partition
+    }
+    if {[dict get $owners $group] ne $partition} {
+      lappend misrouted "scan_in\[$index\]"
+    }
+    set out [$partition findITerm "scan_out\[[expr {$index % 9}]\]"]
+    set reached {}
+    if {$out ne "NULL"} {
+      foreach load [scan_loads [$out getNet]] {
+        lappend reached [lindex $load 1]
+      }
+    }
+    if {$reached ne [list "scan_out\[$index\]"]} {
+      lappend misrouted "scan_out\[$index\]"
+    }
+  }
+  result [expr {[llength $misrouted] == 0 && [llength [lsort -unique [dict values $owners]]] == 4}] \
+    "scan bits 0 to 35 pass straight to four partitions, nine each [lrange $misrouted 0 3]"
+}
+
 finish

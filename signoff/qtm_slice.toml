@@ -1,4 +1,5 @@
-include = "signoff/qtm_slice.limits.toml"
+# The supply bumps, from the top's power grid by scripts/bump_sources.tcl
+include = ["signoff/qtm_slice.limits.toml", "signoff/qtm_slice.bumps.toml"]
 design = "designs/qtm_slice.json"
 
 # Hand-off views of the routed partition; -D pipe_views=build/qtm_pipe times the top

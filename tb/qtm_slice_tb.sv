@@ -30,8 +30,8 @@ module qtm_slice_tb;
   logic        irq_burst;
   logic        scan_en;
   logic        test_mode;
-  logic [39:0] scan_in;
-  logic [39:0] scan_out;
+  logic [48:0] scan_in;
+  logic [48:0] scan_out;
 
   qtm_slice dut (
     .core_clk     (core_clk),
@@ -108,7 +108,9 @@ module qtm_slice_tb;
     end else if (core_held) begin
       core_held = 0;
       release_edge = edge_count;
-      model.release_reset(edge_count);
+      // In test mode core_rst_n bypasses the reset synchroniser, so the core
+      // leaves reset two edges earlier and the model is released at R - 2.
+      model.release_reset(test_mode ? edge_count - 2 : edge_count);
     end
   end
 
@@ -1253,7 +1255,7 @@ module qtm_slice_tb;
   // The bank write registers have no reset and keep the last event's word
   // through a core reset, so after the walk that word must still read zero,
   // alone, beside a write in another bank, and after its first event.
-  task automatic check_walk_after_reset();
+  task automatic check_walk_after_reset(input bit bypass);
     longint n0;
     traffic_off();
     wait_cycles(12);
@@ -1265,13 +1267,23 @@ module qtm_slice_tb;
       for (int bank = 0; bank < 4; bank++) check_record(k, stale_queue(k, bank));
     end
 
-    // timer pulses in reset, with timer mode set before it
+    // Timer pulses in reset, with timer mode set before it. With bypass,
+    // test_mode is high from inside the reset until edge R + 1 has loaded the
+    // synchroniser, so the partitions never run with their clock gates forced on.
     set_timer_mode(1);
     assert_core_reset();
     schedule_pulse(edge_count + 4, 2);
     schedule_pulse(edge_count + 12, 12);
+    if (bypass) begin
+      wait_cycles(2);
+      test_mode = 1;
+    end
     #(core_reset_ns);
     release_core_reset();
+    if (bypass) begin
+      wait_edge(release_edge + 1);
+      test_mode = 0;
+    end
     schedule_pulse(edge_count + 4, 3);
     wait_edge(release_edge + WALK_EDGES + 8);
     check_epoch_registers();
@@ -1298,11 +1310,12 @@ module qtm_slice_tb;
       for (int bank = 0; bank < 4; bank++) schedule(n0 + bank, k, stale_queue(k, bank), 3);
     end
     check_epoch(0);
+    check_epoch_registers();
   endtask
 
   task automatic test_reset(input bit use_core, input bit use_ahb);
     start_slice();
-    if (use_core) check_walk_after_reset();
+    if (use_core) check_walk_after_reset(use_ahb);
     random_traffic(85, 200, 447, -20, 24);
     set_epoch_len(2048);
     write_reg(ADDR_HIST_SHIFT, 4);
@@ -1659,6 +1672,12 @@ module qtm_slice_tb;
     check_pipe_counters();
     drain_log(0);
     check_log_drops();
+
+    // an epoch past the 16-bit flip age, which saturates
+    set_epoch_len(32'h1_0040);
+    check_epoch(3);
+    check_epoch_registers();
+    check_pipe_counters();
     sb.print_figures(0);
   endtask
 

@@ -29,7 +29,11 @@ if {![info exists ::leave_test_pins_free] || !$::leave_test_pins_free} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views for the top are written without input drivers, because the view
+# writer would count the driver into every arc and the top times its own drivers.
+if {![info exists ::partition_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -65,12 +65,12 @@ set_output_delay {*}$ahb_outside -max 1000 $ahb_outputs
 set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
 
 # Scan, 30% of the period of each chain's clock
-# Chain 39 holds the hclk flops and chains 0 to 38 core_clk flops. The enables reach both
+# Chain 48 holds the hclk flops and chains 0 to 47 core_clk flops. The enables reach both
 # domains but are timed against core_clk only, since most of their loads and all four
 # partitions are there; their paths into hclk flops take the crossing bound below.
 set core_scan_inputs {scan_en test_mode}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 39} {incr chain} {
+for {set chain 0} {$chain < 48} {incr chain} {
     lappend core_scan_inputs scan_in\[$chain\]
     lappend core_scan_outputs scan_out\[$chain\]
 }
@@ -79,10 +79,10 @@ set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core_outside -max 272.7 [get_ports $core_scan_outputs]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_outputs]
 
-set_input_delay {*}$ahb_outside -max 600 [get_ports {scan_in[39]}]
-set_input_delay {*}$ahb_outside -min 0 [get_ports {scan_in[39]}]
-set_output_delay {*}$ahb_outside -max 600 [get_ports {scan_out[39]}]
-set_output_delay {*}$ahb_outside -min 0 [get_ports {scan_out[39]}]
+set_input_delay {*}$ahb_outside -max 600 [get_ports {scan_in[48]}]
+set_input_delay {*}$ahb_outside -min 0 [get_ports {scan_in[48]}]
+set_output_delay {*}$ahb_outside -max 600 [get_ports {scan_out[48]}]
+set_output_delay {*}$ahb_outside -min 0 [get_ports {scan_out[48]}]
 
 # Core reset
 # core_rst_n is asserted asynchronously and released through the reset synchroniser,

@@ -42,12 +42,12 @@ set core_outside [at_mean_arrival core_clk]
 set ahb_outside [at_mean_arrival hclk]
 
 # Core domain ports, 30% of the period
-# Chain 39 holds the hclk flops and chains 0 to 38 core_clk flops. The enables reach both
+# Chain 48 holds the hclk flops and chains 0 to 47 core_clk flops. The enables reach both
 # domains but are timed against core_clk only, since most of their loads and all four
 # partitions are there; their paths into hclk flops take the crossing bound below.
 set core_inputs [get_ports {evt*_valid evt*_queue[*] evt*_delta[*] tmr_epoch tmr_time[*] scan_en test_mode}]
 set core_outputs [get_ports irq_burst]
-for {set chain 0} {$chain < 39} {incr chain} {
+for {set chain 0} {$chain < 48} {incr chain} {
     lappend core_inputs {*}[get_ports scan_in\[$chain\]]
     lappend core_outputs {*}[get_ports scan_out\[$chain\]]
 }
@@ -57,11 +57,11 @@ set_output_delay {*}$core_outside -max 3000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # AHB domain ports, 30% of the period
-set ahb_inputs [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready scan_in[39]}]
+set ahb_inputs [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready scan_in[48]}]
 set_input_delay {*}$ahb_outside -max 3000 $ahb_inputs
 set_input_delay {*}$ahb_outside -min 0 $ahb_inputs
 
-set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] scan_out[39]}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] scan_out[48]}]
 set_output_delay {*}$ahb_outside -max 3000 $ahb_outputs
 set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
 

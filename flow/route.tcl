@@ -1,0 +1,62 @@
+# Routing of qtm_pipe and qtm_slice
+
+source $::env(FLOW_DIR)/setup_layout.tcl
+
+load_stage 4_cts {SS FF}
+set top_layer [set_layout_layers]
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Global route
+# M2 loses a quarter of its tracks to pin access under the rails, M3 and up a
+# little less, which keeps the detailed router's rework small.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3-$top_layer 0.20
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
+
+# Repair on routed wires
+# Setup and hold are repaired against the global routes' parasitics, and each
+# round's new cells are legalised and routed before the next.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement {200 100}
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0
+set hold_buffers [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $hold_buffers
+set test_pins [get_ports {scan_en test_mode}]
+unset_case_analysis $test_pins
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+set_case_analysis 0 $test_pins
+set_dont_use $hold_buffers
+global_route -start_incremental
+global_connect
+detailed_placement -max_displacement {200 100}
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_timing.rpt
+
+# Antennas
+# The kit's technology LEF states no antenna rules, so this finds nothing on
+# ASAP7. It stays in the flow so that a rule change would be repaired.
+repair_antennas -iterations 5
+check_placement -verbose
+save_stage 5_1_grt
+
+# Reports after global route
+estimate_parasitics -global_routing
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_checks -path_delay min -format full_clock_expanded -digits 1
+
+# Detailed route
+detailed_route -output_drc $build_dir/5_2_route_drc.rpt -output_maze $build_dir/5_2_maze.log \
+  -droute_end_iter 64 -verbose 1
+check_antennas -report_file $build_dir/5_2_antennas.rpt
+save_stage 5_2_route
