@@ -40,15 +40,27 @@ The round-robin and touched-clear survivors are weaknesses of the bench, and
 the others are logic that no legal input reaches.
 
 The partition's own draw (``signoff run signoff/qtm_pipe.toml --only
-lock,design,bench,mutants``, RTL 4d7c5e9) passes its bars with seven
-survivors that have no test yet:
+lock,design,bench,mutants``, RTL 4d7c5e9) passed its bars with seven
+survivors. Two of them now have a test in the saturation run:
 
-- a read index bit stuck at 0 that makes an unused pipe register alias
-  SAT_COUNT (the bench reads no unused index with a nonzero SAT_COUNT),
+========================================================  ==========================================================
+Survivor                                                  Test added
+========================================================  ==========================================================
+index bit 3 stuck at 0, so index 11 reads SAT_COUNT       indices 9 to 15 of every pipe read 0 while SAT_COUNT and
+                                                          FLIP_COUNT are nonzero
+bit 48 of a debug read that meets a write (bypass data)   six debug reads of a queue written every cycle while its
+                                                          depth and watermark ramp down from 262,143
+========================================================  ==========================================================
+
+The rerun (RTL d83025a with the widened scan ports) catches 28 of 30 general
+and 17 of 20 control mutants, against 26 and 17 before. Five remain open as
+weaknesses of the bench:
+
 - an inverted write clock of an export-copy macro behind a counter's clock gate,
 - the exporter's round-robin pointer (as above),
-- bit 48 of a debug read that meets a write (the bypass data),
-- the debug read's wait for the exporter, and a register read strobe stuck at 1,
+- the debug read's wait for the exporter, and a register read strobe stuck at
+  1, which only change ``cfg_rdata`` outside the cycle of ``cfg_done``,
 - bit 23 of a counter, which no run takes past 8 million.
 
-These are open, listed here as weaknesses of the bench.
+The slice's draw on the same RTL and bench is unchanged, with the 3 general
+and 4 control survivors above.

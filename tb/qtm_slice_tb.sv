@@ -1659,6 +1659,15 @@ module qtm_slice_tb;
     end
 
     check_epoch(0);
+
+    // debug reads that meet the ramp's writes, with every field's high bits in use
+    sb.watch(0, 5);
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      write_pipe(0, DEBUG_QUEUE, 5);
+      sb.check_watched_record(0);
+    end
+    sb.watching[0] = 0;
+
     set_hist_shift(12);
     drain_log(0);
     check_epoch(1);
@@ -1670,6 +1679,13 @@ module qtm_slice_tb;
     quiesce();
     check_record(0, 5);
     check_pipe_counters();
+
+    // unused indices read 0 while SAT_COUNT and FLIP_COUNT are not
+    for (int k = 0; k < PIPES; k++) begin
+      for (int index = DEBUG_HIGH + 1; index < RISE; index++) begin
+        expect_reg(pipe_address(k, index), 0, $sformatf("pipe %0d unused index %0d", k, index));
+      end
+    end
     drain_log(0);
     check_log_drops();
 
