@@ -18,14 +18,16 @@ STAGE_PRODUCT.pdn := 2_2_pdn.odb
 STAGE_PRODUCT.place := 3_place.odb
 STAGE_PRODUCT.cts := 4_cts.odb
 STAGE_PRODUCT.route := 5_2_route.odb
+STAGE_PRODUCT.eco := 5_3_eco.odb
 STAGE_PRODUCT.finish := 6_final.odb
 STAGE_INPUT.floorplan := 1_synth.v
 STAGE_INPUT.pdn := 2_1_floorplan.odb
 STAGE_INPUT.place := 2_2_pdn.odb
 STAGE_INPUT.cts := 3_place.odb
 STAGE_INPUT.route := 4_cts.odb
-STAGE_INPUT.finish := 5_2_route.odb
-STAGES := floorplan pdn place cts route finish
+STAGE_INPUT.eco := 5_2_route.odb
+STAGE_INPUT.finish := 5_3_eco.odb
+STAGES := floorplan pdn place cts route eco finish
 LAST_PRODUCT := 6_final.odb
 
 # CI runs the partition through placement only

@@ -53,6 +53,11 @@ flops at scan insertion. Because the ASAP7 scan flop has only an inverted
 output, the bits of a chain alternate in polarity, and a tester reads the
 scan-out value of each flop from its position in the chain.
 
+With ``test_mode`` high, every clock gate is open and the core reset
+synchroniser is bypassed, so ``core_rst_n`` resets the core registers
+directly, without the two-edge delay of the synchroniser. ``test_mode`` and
+``scan_en`` must be low in functional operation.
+
 Resets
 ------
 

@@ -514,6 +514,12 @@ four-way mux out of the forwarding loop's area. Two register files stacked in
 the 77 um height take 67.2 um, leaving about 10 um for halos, which are the
 smallest that pass the tap and pin-access rules.
 
+A macro's pins stand on the 0.048 um pitch of M4 and M5 from its origin, so
+every macro and every partition is placed with its origin on a multiple of
+0.048 um. Placed half a track off, the pins of the mirrored register files
+had no track through their centres, and the detailed router found no path to
+them.
+
 Pins and channels
 ~~~~~~~~~~~~~~~~~
 
@@ -554,6 +560,18 @@ registers hang on a branch balanced to the partitions' internal insertion, so
 every register of the slice sees the same arrival, and port budgets are
 measured against that mean arrival. The small ``hclk`` tree stays in the top
 column near the AHB pins.
+
+Inside a partition the tree builder grows the clock from the pin at the
+middle of the west edge with BUFx12 buffers and BUFx8 leaves, and each
+clock gate gets its own subtree. The twelve memories are not left to the
+tree builder, which would give them a tree of their own, clocked well before
+the registers. Their clock pins are taken off the clock net before the tree
+is built. Afterwards each macro gets a BUFx12, fed from the nearest net of
+the free-running register tree two levels above the leaves and placed
+halfway between that net and the macro's clock pins. A memory is then
+clocked about one buffer ahead of the registers. That gives its 50 ps input
+hold time some room, and the write paths, which start at the per-bank
+registers beside the macros, are short enough to lose the time.
 
 Power
 -----

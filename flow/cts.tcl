@@ -42,8 +42,9 @@ if {$level eq "qtm_pipe"} {
 }
 
 # Memories on the register tree
-# Each macro gets a clock buffer beside its clock pins, fed from the nearest
-# net of the free-running register tree two levels above the leaves. The
+# Each macro gets a strong clock buffer, placed halfway between its clock
+# pins and the point where the nearest net of the free-running register tree
+# two levels above the leaves comes closest. The
 # macro is then clocked about one buffer ahead of the registers, which leaves
 # room for its 50 ps input hold time and costs the short write paths little.
 proc free_running {net} {
@@ -98,6 +99,7 @@ proc upper_tree_nets {} {
 proc nearest_net {nets x y} {
   set best ""
   set best_distance 1e18
+  set best_place {}
   foreach net $nets {
     foreach iterm [$net getITerms] {
       lassign [[$iterm getInst] getLocation] net_x net_y
@@ -105,17 +107,18 @@ proc nearest_net {nets x y} {
       if {$distance < $best_distance} {
         set best_distance $distance
         set best $net
+        set best_place [list $net_x $net_y]
       }
     }
   }
-  return [list $best $best_distance]
+  return [list $best $best_distance $best_place]
 }
 
 set upper_nets [upper_tree_nets]
 if {![llength $upper_nets]} {
   error "cts: the register tree has no leaf buffers"
 }
-set memory_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set memory_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set memories {}
 foreach iterm $memory_pins {
   dict lappend memories [$iterm getInst] $iterm
@@ -125,7 +128,7 @@ dict for {memory pins} $memories {
   set pin_box [[lindex $pins 0] getBBox]
   set x [$pin_box xMin]
   set y [$pin_box yMin]
-  lassign [nearest_net $upper_nets $x $y] feed distance
+  lassign [nearest_net $upper_nets $x $y] feed distance place
   set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$count]
   set net [odb::dbNet_create $block clknet_memory_$count]
   $net setSigType CLOCK
@@ -134,7 +137,8 @@ dict for {memory pins} $memories {
   foreach iterm $pins {
     $iterm connect $net
   }
-  $buffer setLocation [expr {$x - [dbu 2.0]}] $y
+  lassign $place feed_x feed_y
+  $buffer setLocation [expr {($feed_x + $x) / 2}] [expr {($feed_y + $y) / 2}]
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s on %s through %s, %.1f um away" [$memory getName] [$feed getName] \
     [$buffer getName] [microns $distance]]

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/setup_layout.tcl
 
-load_stage 5_2_route
+load_stage 5_3_eco
 set block [ord::get_db_block]
 
 # Fill
@@ -79,6 +79,22 @@ if {$level eq "qtm_pipe"} {
   set views_dir $build_dir/views
   file mkdir $views_dir
   write_abstract_lef -bloat_occupied_layers $views_dir/qtm_pipe.lef
+
+  # The top closes M6 over each partition by a routing obstruction of its own
+  # (its grid script). Left in the abstract, the M6 obstruction makes the global
+  # router close M7, the top's last layer, over the partition too.
+  set abstract [open $views_dir/qtm_pipe.lef]
+  set text [read $abstract]
+  close $abstract
+  set obstruction_start [string first "\n  OBS\n" $text]
+  set obstructions [string range $text $obstruction_start end]
+  if {$obstruction_start < 0 || ![regsub {\n    LAYER M6 ;\n(     RECT [^\n]*\n)+} $obstructions "\n" obstructions]} {
+    puts "Error: no M6 obstruction in the abstract"
+    exit 1
+  }
+  set abstract [open $views_dir/qtm_pipe.lef w]
+  puts -nonewline $abstract [string range $text 0 [expr {$obstruction_start - 1}]]$obstructions
+  close $abstract
   file copy -force $build_dir/6_final.gds $views_dir/qtm_pipe.gds
   file copy -force $build_dir/6_final.v $views_dir/qtm_pipe.v
   file copy -force $build_dir/6_final.spef $views_dir/qtm_pipe.spef

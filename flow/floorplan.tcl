@@ -64,7 +64,20 @@ proc macro_height {inst} {
   return [microns [[$inst getMaster] getHeight]]
 }
 
+# The pins of the memories and of the partition stand on the M4 and M5
+# pitch (0.048 um) from their origin, so the origin goes on a multiple of
+# it, inside the core. Off the tracks, the detailed router found no path
+# to the memories' pins (DRT-0419, DRT-0255).
 proc place {inst x y orientation} {
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {floor($x / 0.048 + 1e-6) * 0.048}]
+  if {$x < [microns [$core xMin]]} {
+    set x [expr {$x + 0.048}]
+  }
+  set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
+  if {$y < [microns [$core yMin]]} {
+    set y [expr {$y + 0.048}]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
@@ -358,6 +371,17 @@ if {$level eq "qtm_pipe"} {
     crossing [list $channel_x0 $row_y0 $channel_x1 $row_y1] \
     row_channel_west [list $column_a $row_y0 [expr {$root_x - $channel / 2}] $row_y1] \
     row_channel_east [list [expr {$root_x + $channel / 2}] $row_y0 $channel_x0 $row_y1]]
+
+  # Column B's clock pins face the column channel, 46 um from the crossing.
+  # Eight rows beside each pin take the partition's last clock buffer, since
+  # the bare channel wire gave the pin 74 ps of slew at TT.
+  foreach k {2 3} {
+    set pin_y [microns [[[$pipe_of($k) findITerm core_clk] getBBox] yMin]]
+    set pin_row [expr {$margin + floor(($pin_y - $margin) / $row_height) * $row_height}]
+    set leaf_y0($k) [expr {$pin_row - 4 * $row_height}]
+    set leaf_y1($k) [expr {$pin_row + 4 * $row_height}]
+    lappend regions clock_pipe$k [list $channel_x0 $leaf_y0($k) $channel_x1 $leaf_y1($k)]
+  }
   foreach {name box} $regions {
     set region [odb::dbRegion_create $block $name]
     $region setRegionType EXCLUSIVE
@@ -365,12 +389,22 @@ if {$level eq "qtm_pipe"} {
     odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
   }
   set plain [list \
-    [list $channel_x0 $south_y $channel_x1 $row_y0] \
-    [list $channel_x0 $row_y1 $channel_x1 [expr {$north_y + $pipe_height}]] \
+    [list $channel_x0 $south_y $channel_x1 $leaf_y0(3)] \
+    [list $channel_x0 $leaf_y1(3) $channel_x1 $row_y0] \
+    [list $channel_x0 $row_y1 $channel_x1 $leaf_y0(2)] \
+    [list $channel_x0 $leaf_y1(2) $channel_x1 [expr {$north_y + $pipe_height}]] \
     [list $channel_x1 $row_y0 [expr {$column_b + $pipe_width}] $row_y1]]
   foreach box $plain {
     create_blockage -region $box
   }
+
+  # South strip
+  # The strip under the array is a few rows tall and reaches the column only
+  # along its own length. Cells placed there (1,586 in the first run, lane
+  # registers drawn towards pipe 3) overflowed it and pushed wires over
+  # pipe 1. It holds no cells and serves as a routing corridor. It still
+  # counts in the starting utilisation, so the column is filled to about 58%.
+  create_blockage -region [list $column_a $margin [expr {$margin + $core_width}] $south_y]
 
   # Histogram banks
   # Each lane's bank faces the partition whose snapshots it counts, pins

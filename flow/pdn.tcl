@@ -72,6 +72,30 @@ if {$level eq "qtm_pipe"} {
 
 pdngen
 
+# Signal routing over the partitions
+# The top closes M6 over each partition by a routing obstruction, and the
+# partition's abstract leaves M6 out. An obstruction on M6 in the abstract
+# makes the global router close M7 over the partition too, because M7 is
+# the top's last layer, and the events for pipes 1 and 3 then had no route.
+# The grid's M6 to M7 vias are in place by now.
+if {$level eq "qtm_slice"} {
+  set tech [[ord::get_db] getTech]
+  set m6 [$tech findLayer M6]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "qtm_pipe"} {
+      continue
+    }
+    foreach box [[$inst getMaster] getObstructions] {
+      if {[$box getTechLayer] eq $m6} {
+        puts "Warning: the qtm_pipe abstract blocks M6, so the global router sees no M7 over the partitions"
+        break
+      }
+    }
+    set outline [$inst getBBox]
+    odb::dbObstruction_create $block $m6 [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]
+  }
+}
+
 # Every supply pin on the grid
 global_connect
 set unconnected 0

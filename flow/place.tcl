@@ -28,6 +28,14 @@ save_stage 3_1_gpl
 # repairs below buffer and legalise the chain wires too.
 stitch_scan_chains
 
+# Tie cells
+# One tie cell for each constant pin, beside it. A single tie net to a
+# macro's 64 write-mask pins left the detailed router no path (DRT-0255).
+foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$pin
+}
+
 # Channel buffers
 # At the top, a repeater that lands in a declared channel region joins
 # that region's group, so legalisation keeps it there. Other cells are
@@ -60,7 +68,17 @@ proc claim_channel_buffers {} {
 # constant and would be left with a slew of 21 ns.
 set test_pins [get_ports {scan_en test_mode}]
 unset_case_analysis $test_pins
-buffer_ports -inputs -outputs
+# The top's event ports sit over the partitions, where there are no rows. Their
+# buffers landed in the column, up to 250 um away, and every event net then crossed
+# the north margin twice. The nets go straight to the partitions' event pins.
+if {$level eq "qtm_slice"} {
+  set event_nets [get_nets {evt*}]
+  set_dont_touch $event_nets
+  buffer_ports -inputs -outputs
+  unset_dont_touch $event_nets
+} else {
+  buffer_ports -inputs -outputs
+}
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 $test_pins
