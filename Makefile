@@ -77,7 +77,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth
 
 # OpenROAD stages
 # Each reads the product of the stage before and writes its own.
-STAGE_SCRIPTS = flow/common.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/setup_layout.tcl flow/views.tcl \
+STAGE_SCRIPTS = flow/common.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/setup_layout.tcl flow/views.tcl flow/extract.tcl \
   $(if $(filter qtm_slice,$(1)),flow/clock_tree_top.tcl) $(wildcard flow/constraints/$(1).*.sdc)
 
 define openroad_stage
@@ -145,7 +145,8 @@ check-early-qtm_slice: $(BUILD)/qtm_slice/1_synth.v
 # checks on the final layouts. Each item runs on its own and the summary
 # counts the failures.
 SIGNOFF_ITEMS := signoff-qtm_pipe signoff-qtm_slice scan-qtm_pipe scan-qtm_slice \
-  layout-qtm_pipe layout-qtm_slice four-state
+  layout-qtm_pipe layout-qtm_slice four-state \
+  flat-func-SS flat-func-FF flat-shift-SS flat-shift-FF clock-SS clock-FF ir-sum
 
 signoff: pipe slice
 	@passed=0; failed=0; \
@@ -177,11 +178,23 @@ own-layout-%:
 own-four-state:
 	scripts/four_state.sh
 
-# Layout pictures of the placed levels, committed in runs/
-pictures: $(BUILD)/qtm_pipe/3_place.odb $(BUILD)/qtm_slice/3_place.odb
-	PICTURE_DB=$(BUILD)/qtm_pipe/3_place.odb PICTURE_FILE=runs/qtm_pipe_place.png PICTURE_RESOLUTION=0.2 \
+# Flat timing and clock arrival across both levels, from sign-off's own
+# netlists and parasitics, one corner a session
+own-flat-%:
+	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
+
+own-clock-%:
+	CORNER=$* sta -no_init -no_splash -threads $(THREADS) -exit scripts/clock_flat.tcl
+
+own-ir-sum:
+	tclsh scripts/ir_sum.tcl
+
+# Layout pictures of the final levels, committed in runs/
+pictures: $(BUILD)/qtm_pipe/6_final.odb $(BUILD)/qtm_slice/6_final.odb
+	PICTURE_DB=$(BUILD)/qtm_pipe/6_final.odb PICTURE_FILE=runs/qtm_pipe_final.png PICTURE_RESOLUTION=0.2 \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/picture.tcl > $(BUILD)/qtm_pipe/logs/picture.log 2>&1
-	PICTURE_DB=$(BUILD)/qtm_slice/3_place.odb PICTURE_FILE=runs/qtm_slice_place.png PICTURE_RESOLUTION=0.4 \
+	PICTURE_DB=$(BUILD)/qtm_slice/6_final.odb PICTURE_FILE=runs/qtm_slice_final.png PICTURE_RESOLUTION=0.4 \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/picture.tcl > $(BUILD)/qtm_slice/logs/picture.log 2>&1
 
 # Murphi models of the snapshot protocol, outside CI (Debian package rumur)

@@ -573,6 +573,33 @@ clocked about one buffer ahead of the registers. That gives its 50 ps input
 hold time some room, and the write paths, which start at the per-bank
 registers beside the macros, are short enough to lose the time.
 
+Routing and hand-off
+--------------------
+
+Each level goes through the same stages after placement, one script and one
+database each: clock tree (``4_cts``), global and detailed route
+(``5_1_grt``, ``5_2_route``), a timing ECO on the routed and extracted
+database (``5_3_eco``), and finish (``6_final``: fill, netlist, SPEF and GDS).
+Setup and hold are repaired after the tree with placement wires, again after
+global routing with its wires, and last in the ECO stage with extracted ones.
+Every hold repair releases ``scan_en`` and ``test_mode``, so the scan shift
+paths are repaired with the functional ones.
+
+The partition's finish stage also writes the views that the top is built
+from: an abstract LEF, the GDS, the netlist and SPEF, and a Liberty timing
+view for each of SS, TT and FF. Each view is written in a session of its
+own with one corner loaded, from the functional constraints without input
+drivers. With several corners loaded the fast view would get the slow
+corner's clock-to-output, and a driver on the clock port would be counted
+into every arc. The abstract blocks M1 to M5 and leaves M6 to an obstruction
+that the top's grid script draws over each partition. With M6 in the
+abstract, the global router also closed M7 over the partitions and the top
+had no route across them.
+
+The kit ships no layout for the fakeram and fakeregfile macros, so they stay
+empty cells in the GDS, which KLayout's merge allows for cells named
+``fake*``.
+
 Power
 -----
 

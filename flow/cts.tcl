@@ -144,6 +144,9 @@ dict for {memory pins} $memories {
     [$buffer getName] [microns $distance]]
   incr count
 }
+if {$level eq "qtm_slice"} {
+  claim_channel_buffers
+}
 global_connect
 detailed_placement -max_displacement {200 100}
 
@@ -160,16 +163,10 @@ report_clock_latency -include_internal_latency
 repair_timing -setup -setup_margin 0
 
 # Hold repair
-# The scan pins are released, so shift paths (one scan flop's output to the next
-# one's scan input) get hold repair too. The hold buffers, barred from other use
-# by the platform, are freed here only.
-set hold_buffers [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-unset_dont_use $hold_buffers
-set test_pins [get_ports {scan_en test_mode}]
-unset_case_analysis $test_pins
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
-set_case_analysis 0 $test_pins
-set_dont_use $hold_buffers
+repair_hold 10 40
+if {$level eq "qtm_slice"} {
+  claim_channel_buffers
+}
 global_connect
 detailed_placement -max_displacement {200 100}
 
@@ -177,6 +174,9 @@ detailed_placement -max_displacement {200 100}
 # Buffer removal is left out, since it would take the hold buffers out again.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
+if {$level eq "qtm_slice"} {
+  claim_channel_buffers
+}
 global_connect
 detailed_placement -max_displacement {200 100}
 optimize_mirroring

@@ -10,12 +10,12 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # Extracted wires
-# Slack is judged on the routed wires, as sign-off judges it. Extraction
-# works on a copy of the database, since it drops the router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/5_3_eco_before.spef
-read_spef $build_dir/5_3_eco_before.spef
+# Slack is judged on the routed wires, as sign-off judges it. Extraction runs
+# in a session of its own, since it drops the router's patches, which left
+# the detailed router 300,000 violations to mend.
+exec env LEVEL=$level BUILD_DIR=$build_dir FLOW_DIR=$flow_dir EXTRACT_STAGE=5_2_route \
+  openroad -exit -no_init -threads 1 $flow_dir/extract.tcl >& $build_dir/logs/extract_5_2_route.log
+read_spef [need_file $build_dir/5_2_route.spef]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -44,14 +44,14 @@ foreach inst [$block getInsts] {
 # Setup first, then hold with the scan pins released so shift paths are
 # included.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -skip_buffer_removal
-set hold_buffers [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-unset_dont_use $hold_buffers
-set test_pins [get_ports {scan_en test_mode}]
-unset_case_analysis $test_pins
-repair_timing -hold -hold_margin 3 -max_buffer_percent 10
-set_case_analysis 0 $test_pins
-set_dont_use $hold_buffers
+# Setup is repaired by sizing and threshold swaps only. Rebuffering needs a
+# tree from the global routes, which the detailed router's wires no longer
+# match (RSZ-0074).
+repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+repair_hold 3 10
+if {$level eq "qtm_slice"} {
+  claim_channel_buffers
+}
 global_connect
 detailed_placement -max_displacement {60 20}
 check_placement -verbose

@@ -2,14 +2,27 @@
 
 source $::env(FLOW_DIR)/setup_layout.tcl
 
-load_stage 5_3_eco
+# The ECO's database by default. FINISH_FROM=5_2_route finishes the routed
+# database without the ECO, when the ECO's reroute has not converged.
+set routed_stage 5_3_eco
+if {[info exists ::env(FINISH_FROM)]} {
+  set routed_stage $::env(FINISH_FROM)
+}
+load_stage $routed_stage
 set block [ord::get_db_block]
 
 # Fill
 # Decap first, then plain filler in what is left. Both are placed after
 # detailed routing, where they touch no signal wire below M1's rails.
-filler_placement -prefix FILL {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Every threshold flavour gets its own fill, since each row segment takes the
+# flavour of the cells beside it (the clock gates are RVT).
+set fill_cells {}
+foreach {tag flavour} $cell_flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
+filler_placement -prefix FILL $fill_cells
 global_connect
 check_placement -verbose
 
@@ -65,7 +78,7 @@ if {$level eq "qtm_slice"} {
 exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
   --template $platform/KLayout/asap7.lyt --output $layout_dir/klayout.lyt \
   --lef-files {*}$lef_files --reference-dir $layout_dir --map-files {*}[glob -nocomplain $platform/*map]
-exec env GDS_ALLOW_EMPTY {fake.*} klayout -zz -rd design_name=$level \
+exec env {GDS_ALLOW_EMPTY=fake.*} klayout -zz -rd design_name=$level \
   -rd in_def=[file normalize $build_dir/6_final.def] -rd in_files=[join $gds_files] -rd seal_file= \
   -rd out_file=[file normalize $build_dir/6_final.gds] -rd tech_file=$layout_dir/klayout.lyt -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py >& $build_dir/logs/gds.log

@@ -36,32 +36,6 @@ foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   repair_tie_fanout -separation 0.5 $library/$cell/$pin
 }
 
-# Channel buffers
-# At the top, a repeater that lands in a declared channel region joins
-# that region's group, so legalisation keeps it there. Other cells are
-# kept out of the regions.
-proc claim_channel_buffers {} {
-  set block [ord::get_db_block]
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
-          continue
-        }
-        set location [$inst getLocation]
-        if {[$box xMin] <= [lindex $location 0] && [lindex $location 0] < [$box xMax]
-            && [$box yMin] <= [lindex $location 1] && [lindex $location 1] < [$box yMax]} {
-          set group [lindex [$region getGroups] 0]
-          if {$group eq ""} {
-            set group [odb::dbGroup_create $region [$region getName]]
-          }
-          $group addInst $inst
-        }
-      }
-    }
-  }
-}
-
 # Electrical repair
 # The test pins are released while the ports are buffered and the nets repaired, so
 # the scan enable gets its port buffer and tree. Under case analysis its net is

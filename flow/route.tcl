@@ -19,26 +19,27 @@ global_route -congestion_iterations 50 -congestion_report_file $build_dir/5_1_co
 
 # Repair on routed wires
 # Setup and hold are repaired against the global routes' parasitics, and each
-# round's new cells are legalised and routed before the next.
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement -max_displacement {200 100}
-global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_design.rpt
+# round's new cells are legalised and routed before the next. The top skips
+# this: its repair buffers landed over the partitions, legalisation moved them
+# up to 200 um, and the incremental global route after them had not ended in
+# 40 minutes. The top's timing is repaired at placement, after the tree and in
+# the ECO on extracted wires.
+if {$level eq "qtm_pipe"} {
+  estimate_parasitics -global_routing
+  repair_design
+  global_route -start_incremental
+  global_connect
+  detailed_placement -max_displacement {200 100}
+  global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0
-set hold_buffers [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-unset_dont_use $hold_buffers
-set test_pins [get_ports {scan_en test_mode}]
-unset_case_analysis $test_pins
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
-set_case_analysis 0 $test_pins
-set_dont_use $hold_buffers
-global_route -start_incremental
-global_connect
-detailed_placement -max_displacement {200 100}
-global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_timing.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0
+  repair_hold 5 40
+  global_route -start_incremental
+  global_connect
+  detailed_placement -max_displacement {200 100}
+  global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_timing.rpt
+}
 
 # Antennas
 # The kit's technology LEF states no antenna rules, so this finds nothing on

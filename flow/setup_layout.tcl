@@ -85,3 +85,54 @@ proc set_layout_layers {} {
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   return $top_layer
 }
+
+# Channel buffers
+# At the top, a repeater or hold buffer that lands in a declared channel
+# region joins that region's group, so legalisation keeps it there. Other
+# cells are kept out of the regions.
+proc claim_channel_buffers {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || ![string match {[BH][UB]*} [[$inst getMaster] getName]]} {
+          continue
+        }
+        set location [$inst getLocation]
+        if {[$box xMin] <= [lindex $location 0] && [lindex $location 0] < [$box xMax]
+            && [$box yMin] <= [lindex $location 1] && [lindex $location 1] < [$box yMax]} {
+          set group [lindex [$region getGroups] 0]
+          if {$group eq ""} {
+            set group [odb::dbGroup_create $region [$region getName]]
+          }
+          $group addInst $inst
+        }
+      }
+    }
+  }
+}
+
+# Hold repair
+# The scan pins are released, so shift paths (one scan flop's output to the
+# next one's scan input) are repaired too. The hold buffers, barred from
+# other use by the platform, are freed here only. At the top the event nets
+# are left alone: their ports lie over the partitions, where no rows run, so
+# a buffer there cannot be legalised (DPL-0036). The partitions' own hold
+# repair at their event pins, with the same zero hold budget, covers them.
+proc repair_hold {margin buffer_percent} {
+  set hold_buffers [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  unset_dont_use $hold_buffers
+  set test_pins [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_pins
+  set event_nets {}
+  if {$::level eq "qtm_slice"} {
+    set event_nets [get_nets evt*]
+    set_dont_touch $event_nets
+  }
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+  if {[llength $event_nets]} {
+    unset_dont_touch $event_nets
+  }
+  set_case_analysis 0 $test_pins
+  set_dont_use $hold_buffers
+}

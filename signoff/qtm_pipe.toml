@@ -47,6 +47,12 @@ modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the config bus carries 32-bit words, and the partition's widest writable registers, the profile thresholds, take bits 17:0"
+
 # Kit macros with the project's own behavioural models
 [[macro]]
 name = "fakeregfile_128x64"
