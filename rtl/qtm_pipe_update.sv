@@ -290,7 +290,12 @@ module qtm_pipe_update #(
   assign source_watermark[2] = s3_older_record[53:36];
   assign source_bursts[2] = s3_older_record[58:54];
 
+  // The peak goes through a plain vector before its part selects, which
+  // Icarus rejects on an array element with a loop index.
+  logic [17:0] parity_peak;
+
   always_comb begin
+    parity_peak = '0;
     for (int index = 0; index < SOURCES; index++) begin
       source_counted[index] = source_bursts[index];
       if (source_bursts[index] != 5'd31) begin
@@ -298,8 +303,9 @@ module qtm_pipe_update #(
       end
       source_raise[index] = s3_new_depth > source_peak[index];
       source_lower[index] = s3_new_depth < source_watermark[index];
-      source_peak_low_parity[index] = ^source_peak[index][12:0];
-      source_peak_high_parity[index] = ^source_peak[index][17:13];
+      parity_peak = source_peak[index];
+      source_peak_low_parity[index] = ^parity_peak[12:0];
+      source_peak_high_parity[index] = ^parity_peak[17:13];
       source_watermark_parity[index] = ^source_watermark[index];
       source_bursts_parity[index] = ^source_bursts[index];
       source_counted_parity[index] = ^source_counted[index];

@@ -18,7 +18,28 @@ qtm_slice   4d7c5e9    place   -123.0      -921        \-        \-     \-      
 qtm_pipe    4d7c5e9    place   +3.9        0           2         \-     6,055     slice_placement_parasitics
 qtm_slice   4d7c5e9    place   -162.2      -1,984      \-        \-     52,198    slice_placement_parasitics
 qtm_slice   4d7c5e9    place   +2.3        0           9,230     \-     52,256    slice_placement_parasitics
+qtm_pipe    9b9a0bf    cts     -3.3        -6.3        \-        \-     6,404     pipe_memory_clocks
+qtm_pipe    9b9a0bf    route   -38.1       -561.5      0         0      \-        pipe_detailed_route
+qtm_pipe    0c732a1    eco     -24.0       \-          0         324    \-        pipe_eco
+qtm_pipe    0c732a1    final   -22.0       -119.8      0         0      6,425     pipe_eco
+qtm_slice   0c732a1    place   met         0           70        \-     52,242    slice_global_route
+qtm_slice   0c732a1    cts     met         0           \-        \-     52,570    slice_global_route
+qtm_slice   0c732a1    route   \-          \-          0         6,599  \-        slice_global_route
 ==========  =========  ======  ==========  ==========  ========  =====  ========  =========================
 
-No run has reached the clock tree, routing or DRC yet, so hold, DRC counts and
-routed areas are not measured.
+Hold, read at the same points (worst of SS and FF): the partition -5.3 ps
+after the tree, +5.1 after global route, +1.9 on the routed and extracted
+database and +2.5 ps in sign-off's run of the final layout; the top -16.8 ps
+after the tree, on its event ports into the partitions. The partition's eco
+row is the ECO stage on the routed database (extracted timing before its
+repair), stopped in its third routing round with 324 violations left, so the
+final database is finished from the routed one. The top's placement overflow is the estimate of 10 rounds; the real global
+route reached 0. The top's route row is its
+detailed route after the first round (6,599 violations), which had not ended
+when the session's runs stopped; the top has no final database or GDS yet.
+The top's runs used the partition's views from its clock-tree stage, whose
+abstract differs from the routed one in the lowest 0.94 um of the
+obstructions. The final partition ran its stages before the top-only edits of
+0c732a1 (event nets, repairs after global route), which do not touch it.
+
+
