@@ -554,7 +554,11 @@ down the column's east side for column A and along the column channel for
 column B, buffered from the declared channel regions.
 
 We plan about 180 ps to a partition clock pin and 230 ps inside the
-partition, 410 ps in all against the limit of 595, a margin of 185 ps. Skew
+partition, 410 ps in all against the limit of 595, a margin of 185 ps. As
+built, with two BUFx16f trunk stages, a BUFx16f root, BUFx12f corner
+buffers and a BUFx12f leaf beside each pin, the tree gives about 240 ps to
+the pins at SS with estimated wires, 8 ps apart, and the routed partition
+285 ps inside, about 525 ps in all. Skew
 across the partitions is planned at about 60 ps against 100. The top's own
 registers hang on a branch balanced to the partitions' internal insertion, so
 every register of the slice sees the same arrival, and port budgets are

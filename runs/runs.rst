@@ -33,13 +33,12 @@ database and +2.5 ps in sign-off's run of the final layout; the top -16.8 ps
 after the tree, on its event ports into the partitions. The partition's eco
 row is the ECO stage on the routed database (extracted timing before its
 repair), stopped in its third routing round with 324 violations left, so the
-final database is finished from the routed one. The top's placement overflow is the estimate of 10 rounds; the real global
-route reached 0. The top's route row is its
-detailed route after the first round (6,599 violations), which had not ended
-when the session's runs stopped; the top has no final database or GDS yet.
-The top's runs used the partition's views from its clock-tree stage, whose
-abstract differs from the routed one in the lowest 0.94 um of the
-obstructions. The final partition ran its stages before the top-only edits of
-0c732a1 (event nets, repairs after global route), which do not touch it.
-
-
+final database is finished from the routed one. The top's placement
+overflow is the estimate of 10 rounds; its real global route reached 0. The
+top's route row is its detailed route after the first round (6,599
+violations), stopped in the second round for the session's time, so the top
+has no final database or GDS yet. The top's runs used the partition's views
+from its clock-tree stage, whose abstract differs from the routed one in the
+lowest 0.94 um of the obstructions. The final partition ran its stages
+before the top-only edits of 0c732a1 (event nets, repairs after global
+route), which do not touch it.

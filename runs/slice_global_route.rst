@@ -44,3 +44,19 @@ The number in brackets is the rounds the router needed. Setup at placement
 stayed met in every run, the die stayed 355.86 × 177.93 um, and the floorplan
 check passed with a starting utilisation of 52.90%. These runs used stand-in
 partition views from placement; the final runs use the routed partition's.
+
+Detailed route
+--------------
+
+With the final floorplan the top's global route ended with no overflow
+(316,198 um of wire, 30 rounds) after the repairs after global route were
+left out at the top (they had put buffers over the partitions, legalisation
+moved them up to 200 um, and the incremental global route behind them had
+not ended in 40 minutes). Its first detailed-routing round then took 29:49
+on 8 threads, at a peak of 13.6 GB::
+
+  [INFO DRT-0199]   Number of violations = 6599.
+
+The run was stopped in its second round, for the session's time, so the top
+has no routed database yet. The partition needed four rounds from 7,075
+violations, about 100 minutes on 4 threads.

@@ -21,11 +21,12 @@ Nothing is signed off. The partition is routed to GDS with its hand-off
 views and has had a full `signoff run`: 23 checks pass, and setup, IR drop
 and the clock gates' test-enable slew fail, each listed with its figure in
 `signoff/pending`. The top is placed and has its designed clock tree and a
-global route with no overflow, but its detailed route had not finished when
-this session's runs stopped, so the top has no routed database, GDS or full
-`signoff run` yet. RTL freeze is not declared, because the partition's
-setup miss on the exporter lookup calls for an RTL change (below). The
-four-state simulation passes: no control output is unknown after reset.
+global route with no overflow, but its detailed route was stopped in its
+second round (6,599 violations after the first) for time, so the top has
+no routed database, GDS or full `signoff run` yet. RTL freeze is not
+declared, because the partition's setup miss on the exporter lookup calls
+for an RTL change (below). The four-state simulation passes: no control
+output is unknown after reset.
 
 Closed:
 - the specification (`doc/interface.rst`), the plan (`doc/plan.rst`) and the
