@@ -113,7 +113,9 @@ The test command, which CI runs through `.ci/run`, is `make check`.
 | `make pictures` | the layout pictures in `runs/` |
 | `make model` | the two Murphi models of the snapshot protocol and their broken variants (outside CI, needs Debian's `rumur`) |
 
-`make signoff` takes a few hours and runs outside CI. The own checks need
+`make signoff` takes a few hours and runs outside CI. `runs/signoff.csv` holds the
+main figures of the last recorded sign-off run (`signoff run ... --record`), which
+the command's `record` check compares against. The own checks need
 Icarus Verilog, OpenSTA (`sta`) and Tcllib's `json` package besides the tools
 above. `scripts/bump_sources.tcl` writes the supply bumps that sign-off takes
 as power sources (`signoff/qtm_slice.bumps.toml`, generated, committed) from
