@@ -60,6 +60,10 @@ Open:
 - hold at the top's event ports into the partitions: -16.8 ps after the
   top's tree (estimated wires); the partitions' own event-pin margin must
   cover it
+- the top's early sign-off on its clock-tree database finds 28.8% of its
+  rows over 30 um from a tap, against 2%: the floorplan removes the taps in
+  the blocked channel and south strip but keeps those rows, which must be
+  cut instead (constraints, exceptions and the SDC pass there)
 - flat clock insertion is not measured; from the estimated trees it is about
   240 ps to a partition pin plus 285 ps inside (sign-off's partition figure),
   about 525 ps against 595
