@@ -104,19 +104,24 @@ $(BUILD)/qtm_slice/stamps/floorplan: $(BUILD)/qtm_pipe/6_final.odb
 # Each runs on its own, and a failure does not stop the others.
 CHECKS := bench-qtm_pipe bench-qtm_slice flow-qtm_pipe early-qtm_pipe early-qtm_slice
 
-check:
+# Runs make PREFIX-ITEM for each item, goes on after a failure and counts them
+define run_items
 	@passed=0; failed=0; \
-	for item in $(CHECKS); do \
+	for item in $(2); do \
 	  echo "== $$item"; \
-	  if $(MAKE) --no-print-directory check-$$item; then \
+	  if $(MAKE) --no-print-directory $(1)-$$item; then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); echo "FAILED $$item"; \
 	  fi; \
 	done; \
 	mkdir -p $(BUILD)/check; \
-	echo "check: $$passed passed, $$failed failed" | tee $(BUILD)/check/summary.txt; \
+	echo "$@: $$passed passed, $$failed failed" | tee $(BUILD)/check/$@.txt; \
 	[ $$failed -eq 0 ]
+endef
+
+check:
+	$(call run_items,check,$(CHECKS))
 
 check-bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants
@@ -149,18 +154,7 @@ SIGNOFF_ITEMS := signoff-qtm_pipe signoff-qtm_slice scan-qtm_pipe scan-qtm_slice
   flat-func-SS flat-func-FF flat-shift-SS flat-shift-FF clock-SS clock-FF ir-sum
 
 signoff: pipe slice
-	@passed=0; failed=0; \
-	for item in $(SIGNOFF_ITEMS); do \
-	  echo "== $$item"; \
-	  if $(MAKE) --no-print-directory own-$$item; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); echo "FAILED $$item"; \
-	  fi; \
-	done; \
-	mkdir -p $(BUILD)/check; \
-	echo "signoff: $$passed passed, $$failed failed" | tee $(BUILD)/check/signoff.txt; \
-	[ $$failed -eq 0 ]
+	$(call run_items,own,$(SIGNOFF_ITEMS))
 
 own-signoff-%:
 	signoff run signoff/$*.toml

@@ -96,14 +96,7 @@ proc stitch_scan_chains {} {
     }
     set plan [dict get $::scan_chain_plan $::level]
 
-    set synchronisers {}
-    set list [open $::build_dir/synchronisers.txt]
-    foreach name [split [read $list] \n] {
-        if {$name ne ""} {
-            dict set synchronisers $name 1
-        }
-    }
-    close $list
+    set synchronisers [read_synchronisers]
 
     # Scan flops by clock
     set domains {}

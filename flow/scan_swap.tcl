@@ -1,5 +1,18 @@
 # Scan flop swap, DFFHQN to SDFH of the same drive and flavour
 
+# Synchroniser flops of the level, as a dict of their names
+proc read_synchronisers {} {
+    set synchronisers {}
+    set list [open $::build_dir/synchronisers.txt]
+    foreach name [split [read $list] \n] {
+        if {$name ne ""} {
+            dict set synchronisers $name 1
+        }
+    }
+    close $list
+    return $synchronisers
+}
+
 # The masters differ in pin count, which odb's swapMaster refuses, so each flop is
 # rebuilt under its own name on the same nets and place. SE goes to scan_en and SI to
 # the flop's own QN until the chains are stitched, which loads every output as a chain
@@ -9,14 +22,7 @@ proc swap_scan_flops {} {
     set block [ord::get_db_block]
     set db [ord::get_db]
 
-    set synchronisers {}
-    set list [open $::build_dir/synchronisers.txt]
-    foreach name [split [read $list] \n] {
-        if {$name ne ""} {
-            dict set synchronisers $name 1
-        }
-    }
-    close $list
+    set synchronisers [read_synchronisers]
 
     set scan_enable [$block findNet scan_en]
     if {$scan_enable eq "NULL"} {
