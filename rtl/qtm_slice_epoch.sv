@@ -31,6 +31,7 @@ module qtm_slice_epoch (
   logic        window_open;
   logic        flip;
   logic [1:0]  flip_tag;
+  logic [31:0] epoch_following;
   logic        epoch_clock;
 
   // Timer port registers
@@ -71,17 +72,25 @@ module qtm_slice_epoch (
   end
 
   // Epoch register and counters
+  // epoch_following holds epoch_number + 1 from the cycle after each change,
+  // so a flip only selects it and the 32-bit increment starts from registers
+  // alone. With the increment behind flip_set, synthesis put the flip decision
+  // at the head of its carry chain and the path missed setup at the top by
+  // 6.9 ps. Flips are at least 2048 cycles apart (window_open, and the
+  // register block's floor on epoch_length), so the value is always ready.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       epoch_number <= 32'd0;
+      epoch_following <= 32'd1;
       flip <= 1'b0;
       flip_tag <= 2'd0;
       early_count <= 32'd0;
     end else begin
       flip <= flip_set;
+      epoch_following <= epoch_number + 32'd1;
       if (flip_set) begin
-        epoch_number <= epoch_number + 32'd1;
-        flip_tag <= epoch_number[1:0] + 2'd1;
+        epoch_number <= epoch_following;
+        flip_tag <= epoch_following[1:0];
       end
       if (timer_mode && pulse_rise && !window_open) begin
         early_count <= early_count + 32'd1;
