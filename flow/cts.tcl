@@ -516,6 +516,93 @@ foreach inst [$block getInsts] {
   $inst setLocation [expr {$strap - [$master getWidth] / 2}] $y
 }
 
+# No two of them on one rail
+# The via stack from a rail to its M5 strap is a single cut on each of V1 to
+# V4, about 63 ohm. Two memory buffers on adjacent rows shared a VSS rail at
+# (52.76, 64.26) and dropped 0.466% there against the partition's 0.4%, where
+# the rails either side read 0.07% (r9). Each such buffer gets its own two
+# rails, on a row of its own two rows from any other within 1 um sideways,
+# and is fixed there, so that the legaliser moves its neighbours instead.
+proc row_under {x y width} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && $x + $width <= [$box xMax]} {
+      return $row
+    }
+  }
+  return ""
+}
+
+proc separate_rail_buffers {} {
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set row_height [$site getHeight]
+  set site_width [$site getWidth]
+  set core [$block getCoreArea]
+  set gap [dbu 1.0]
+  set placed {}
+  set moved 0
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK" && [$inst getPlacementStatus] in {FIRM FIXED LOCKED}} {
+      lappend fixed [$inst getBBox]
+    }
+  }
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    set master [$inst getMaster]
+    if {[$master getName] ne "BUFx12_ASAP7_75t_L" || ![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set width [$master getWidth]
+    lassign [$inst getLocation] x y
+    set x [expr {[$core xMin] + round(double($x - [$core xMin]) / $site_width) * $site_width}]
+    set y [expr {[$core yMin] + round(double($y - [$core yMin]) / $row_height) * $row_height}]
+    set chosen ""
+    foreach step {0 2 -2 4 -4 6 -6 8 -8} {
+      set try_y [expr {$y + $step * $row_height}]
+      set row [row_under $x $try_y $width]
+      if {$row eq ""} {
+        continue
+      }
+      set clash 0
+      foreach other $placed {
+        lassign $other other_x other_y other_width
+        if {$x < $other_x + $other_width + $gap && $other_x < $x + $width + $gap
+            && abs($try_y - $other_y) < 2 * $row_height} {
+          set clash 1
+          break
+        }
+      }
+      foreach box $fixed {
+        if {$x < [$box xMax] && [$box xMin] < $x + $width && $try_y < [$box yMax] && [$box yMin] < $try_y + $row_height} {
+          set clash 1
+          break
+        }
+      }
+      if {!$clash} {
+        set chosen [list $try_y $row]
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      puts "Warning: [$inst getName] has no row of its own near ([microns $x], [microns $y])"
+      continue
+    }
+    lassign $chosen try_y row
+    if {$try_y != $y} {
+      incr moved
+    }
+    $inst setLocation $x $try_y
+    $inst setOrient [$row getOrient]
+    $inst setPlacementStatus FIRM
+    lappend placed [list $x $try_y $width]
+  }
+  puts "cts: [llength $placed] BUFx12 clock buffers fixed on rails of their own, $moved moved off a shared rail"
+}
+if {$level eq "qtm_pipe"} {
+  separate_rail_buffers
+}
+
 if {$level eq "qtm_slice"} {
   claim_channel_buffers
 }

@@ -124,27 +124,37 @@ if {![dict size $changed_nets]} {
   exit 0
 }
 
-# A flavour swap changes the pin shapes that the router's patches reach
-# (two nets were left open by one swap), so those nets are routed again too.
-set changed 0
+# Every signal wire is routed again from the global routes
+# A detailed route that kept the other nets' wires did not converge: in r9
+# one flavour swap and two rerouted nets gave 274, 266 and then 564
+# violations on M1 and M2 over the whole partition, 12 minutes a round, and
+# the top's ECO had the same fault. So the changed nets get new global routes,
+# the others keep theirs as guides, and all wires are destroyed, which the
+# detailed router then routes as it did in the route stage.
+puts "eco: [dict size $changed_nets] nets changed"
 foreach name [dict keys $changed_nets] {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr changed
 }
-puts "eco: $changed nets changed"
 global_route -end_incremental -congestion_report_file $build_dir/5_3_eco_congestion.rpt
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: wires of $destroyed nets destroyed, their global routes kept"
 
 # Reroute
 # The router can stop on a pin without an access point (DRT-1231). The
 # pin's net and the nets of its cell's other pins then lose their wires, and
-# the route runs again. The rounds stop at 24: a violation that the main
-# route left after 64 rounds does not go away here.
+# the route runs again. The rounds stop at 64, as in the route stage.
 set log_file $build_dir/logs/eco.log
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter 24 -verbose 1} message]} {
+  if {![catch {detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
     break
   }
   set pin ""

@@ -46,10 +46,13 @@ if {$level eq "qtm_pipe"} {
 
   # No pin swaps: the detailed router followed the old guides of four
   # swapped nets in the lookup paths and left them open (r8).
+  # Setup is repaired to 8 ps: r9 left this repair at -0.05 ps, its
+  # legalisation moved that to -0.8 ps, and sign-off read -0.8 ps on
+  # another endpoint, which only an ECO and a reroute would then mend.
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 0 -skip_pin_swap
+  repair_timing -setup -setup_margin 8 -skip_pin_swap
   repair_hold 5 40
-  repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap
+  repair_timing -setup -setup_margin 8 -skip_buffer_removal -skip_pin_swap
   global_route -start_incremental
   global_connect
   detailed_placement -max_displacement {200 100}
