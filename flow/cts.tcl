@@ -523,6 +523,8 @@ foreach inst [$block getInsts] {
 # the rails either side read 0.07% (r9). Each such buffer gets its own two
 # rails, on a row of its own two rows from any other within 1 um sideways,
 # and is fixed there, so that the legaliser moves its neighbours instead.
+# The register tree's BUFx12 buffers draw two thirds of a memory buffer's
+# current and stay free: fixing all 289 left the legaliser overlaps (r10).
 proc row_under {x y width} {
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
@@ -533,7 +535,7 @@ proc row_under {x y width} {
   return ""
 }
 
-proc separate_rail_buffers {} {
+proc separate_memory_buffers {} {
   set block [ord::get_db_block]
   set site [[lindex [$block getRows] 0] getSite]
   set row_height [$site getHeight]
@@ -544,13 +546,14 @@ proc separate_rail_buffers {} {
   set moved 0
   set fixed {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK" && [$inst getPlacementStatus] in {FIRM FIXED LOCKED}} {
+    if {[[$inst getMaster] getType] ne "BLOCK"
+        && ([$inst getPlacementStatus] in {FIRM FIXED LOCKED} || [string match TAPCELL* [[$inst getMaster] getName]])} {
       lappend fixed [$inst getBBox]
     }
   }
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
     set master [$inst getMaster]
-    if {[$master getName] ne "BUFx12_ASAP7_75t_L" || ![string match clkbuf_* [$inst getName]]} {
+    if {![string match clkbuf_memory_* [$inst getName]]} {
       continue
     }
     set width [$master getWidth]
@@ -597,10 +600,10 @@ proc separate_rail_buffers {} {
     $inst setPlacementStatus FIRM
     lappend placed [list $x $try_y $width]
   }
-  puts "cts: [llength $placed] BUFx12 clock buffers fixed on rails of their own, $moved moved off a shared rail"
+  puts "cts: [llength $placed] memory clock buffers fixed on rails of their own, $moved moved off a shared rail"
 }
 if {$level eq "qtm_pipe"} {
-  separate_rail_buffers
+  separate_memory_buffers
 }
 
 if {$level eq "qtm_slice"} {
