@@ -595,8 +595,9 @@ proc separate_memory_buffers {} {
     if {$try_y != $y} {
       incr moved
     }
-    $inst setLocation $x $try_y
+    # The orientation first: set after the location, MX moved the cell a row down.
     $inst setOrient [$row getOrient]
+    $inst setLocation $x $try_y
     $inst setPlacementStatus FIRM
     lappend placed [list $x $try_y $width]
   }
