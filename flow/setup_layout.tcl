@@ -304,11 +304,56 @@ proc repair_hold {margin buffer_percent} {
     set_dont_touch $event_nets
   }
   repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+  hold_buffers_at_endpoints $margin
   if {[llength $event_nets]} {
     unset_dont_touch $event_nets
   }
   set_case_analysis 0 $test_pins
   set_dont_use $hold_buffers
+}
+
+# Endpoints that the hold repair leaves
+# repair_timing -hold can stop with endpoints short (RSZ-0064): in r10 at
+# global route it left 64 of 67 scan inputs, worst -12.9 ps at FF on a
+# direct link from u_store.bank_pair[2].address[6]. Each such endpoint gets
+# hold buffers of its own on its pin, as long as its setup slack covers the
+# delay with 20 ps to spare. A round reads the slack again.
+proc hold_buffers_at_endpoints {margin} {
+  set added 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      lappend pins [list $pin [get_property $path slack]]
+    }
+    if {![llength $pins]} {
+      break
+    }
+    foreach item $pins {
+      lassign $item pin slack
+      set need [expr {$margin - $slack}]
+      set setup_paths [find_timing_paths -path_delay max -to $pin]
+      if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] < $need + 20} {
+        puts "hold: [get_full_name $pin] left at [format %.1f $slack] ps, its setup slack is too small"
+        continue
+      }
+      set cell HB2xp67_ASAP7_75t_L
+      if {$need > 8} {
+        set cell HB4xp67_ASAP7_75t_L
+      }
+      incr added
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_end_$added -net_name hold_end_net_$added
+    }
+    if {[grt::have_routes]} {
+      estimate_parasitics -global_routing
+    } else {
+      estimate_parasitics -placement
+    }
+  }
+  puts "hold: $added buffers at endpoints that the repair left"
 }
 
 # Electrical repair
