@@ -20,12 +20,21 @@ foreach corner {SS FF} {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+proc electrical_misses {} {
+  set test_pins [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_pins
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 $test_pins
+  return $misses
+}
+set electrical [electrical_misses]
+puts "eco: $electrical slew and capacitance misses on extracted wires"
 
 # Nothing to mend
 # Every reroute of a routed block costs a detailed route, so a database whose
-# extracted slack is met at both corners passes unchanged.
-if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
-  puts "eco: setup and hold are met on extracted wires, nothing to change"
+# extracted slack and slews are met passes unchanged.
+if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && !$electrical} {
+  puts "eco: setup, hold, slew and capacitance are met on extracted wires, nothing to change"
   save_stage 5_3_eco
   exit 0
 }
@@ -57,11 +66,24 @@ proc cell_layouts {} {
 set pins_before [net_pins]
 set layouts_before [cell_layouts]
 
+# Slew and capacitance
+# r10's reroute left two pins over the 0.32 ns limit at sign-off (0.335 ns at
+# u_update.bst_tag[1] D), with no repair after the route stage's on the
+# global routes. Every wire is routed again below, so the repair may size
+# and buffer; its margins are small, since these wires are extracted.
+global_route -start_incremental
+if {$electrical} {
+  set test_pins [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_pins
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 $test_pins
+  puts "eco: [electrical_misses] slew and capacitance misses after the repair"
+}
+
 # Setup
 # Only swaps within a cell's footprint (threshold flavours), which move no
 # cell. Rebuffering would need a tree from the global routes, which the
 # detailed router's wires no longer match (RSZ-0074).
-global_route -start_incremental
 repair_timing -setup -setup_margin 0 -match_cell_footprint -skip_pin_swap -skip_size_down \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
 report_worst_slack -max -digits 1
