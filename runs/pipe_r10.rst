@@ -111,6 +111,20 @@ the route stage for the scripts changed since). r10b's ECO found 1 miss on
 its extracted wires, inserted 3 buffers for it and 3 hold buffers, and
 routed every wire again.
 
+r10b's sign-off run is SIGNOFF PASS (28 checks pass; frozen, antenna,
+rebuilt, levels, faults and record not applicable), recorded with
+``--record``: setup +6.3 ps and hold +5.0 ps over every mode and corner
+(paths through the macros are estimates on their typical-only views), worst
+slew 0.273 ns at SS, port-register skew 29.6 ps at SS against 45.5, clock
+slew 27.3 ps at TT against 60, VSS drop 0.325% against 0.4%, 66.4 mW,
+13,776 cells, die 11,801 um2 against the 11,850 goal.
+
+Which commit ran which stage of r10: synthesis, floorplan, grid and
+placement at 8b69711; the tree and route stages at 551e15a; r10a's ECO and
+finish at f0f0b30; r10b's ECO and finish at cc3ce6c. ``make pipe`` at a
+later commit rebuilds the partition from synthesis, since the stamps follow
+the scripts' content; the release build does that in one go.
+
 Pictures: ``qtm_pipe_final.png`` (the partition) and
 ``pipe_r10_memory_buffers.png``, the channel between bank pair 0's export
 and update macros (x = 50.9 to 54.7 um) where the two buffers shared a rail.

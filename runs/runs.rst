@@ -59,6 +59,16 @@ qtm_pipe    7c3d4bb    cts     -1.9        -4.3        -6.5       \-        \-  
 qtm_pipe    7c3d4bb    route   -0.8        -1.8        +5.0       0         0      \-        pipe_clock_tree
 qtm_pipe    7c3d4bb    eco     -0.8        \-          +0.6       0         564    \-        pipe_clock_tree
 qtm_pipe    7c3d4bb*   final   -0.8        -0.8        +0.6       0         0      \-        pipe_clock_tree
+qtm_slice   1ac7b90*   cts     met         0           +8.1       \-        \-     \-        slice_trial10
+qtm_slice   1ac7b90*   route   -16.0       -132.3      +3.7       0         21     \-        slice_trial10
+qtm_slice   1ac7b90*   eco     +4.0        \-          +2.9       0         21     \-        slice_trial10
+qtm_slice   1ac7b90*   final   +4.0        0           +2.9       0         21     \-        slice_trial10
+qtm_pipe    551e15a    cts     -2.0        -4.6        -6.5       \-        \-     \-        pipe_r10
+qtm_pipe    551e15a    route   -1.2        -1.2        -12.9      0         0      \-        pipe_r10
+qtm_pipe    f0f0b30    eco     +2.2        \-          -14.2      0         0      \-        pipe_r10
+qtm_pipe    f0f0b30    final   +3.5        0           +2.9       0         0      \-        pipe_r10
+qtm_pipe    cc3ce6c    eco     +2.2        \-          -14.2      0         0      \-        pipe_r10
+qtm_pipe    cc3ce6c    final   +6.3        0           +5.0       0         0      \-        pipe_r10
 ==========  =========  ======  ==========  ==========  =========  ========  =====  ========  =========================
 
 Hold, read at the same points (worst of SS and FF): the partition -5.3 ps
@@ -94,3 +104,14 @@ rows are timed with the global routes' parasitics and the built tree.
 The row marked 7c3d4bb* is r9 finished by hand from its routed database
 with the ECO left out, since the ECO's detailed route did not converge; its
 figures are from the sign-off run (``pipe_clock_tree``).
+
+Run r10 (``pipe_r10``) ran its stages at the commits named: the tree and
+route at 551e15a, the ECO and finish of r10a at f0f0b30 and of r10b at
+cc3ce6c, each ECO on the same routed database; its eco rows are extracted
+timing before the repair, and their DRC column is the detailed router's
+count after the full reroute. The final rows are the sign-off runs; r10b's
+is SIGNOFF PASS. The rows marked 1ac7b90* are the top's trial build
+``slice_trial10``, made against r9's partition (route and later stages at
+8b69711 and f0f0b30, 6 threads); its final row is a partial sign-off run,
+and its DRC column the router's 21 violations.
+

@@ -3,18 +3,18 @@ qtm_pipe,bench_events_per_cycle,4
 qtm_pipe,bench_flip_latency_cycles,2
 qtm_pipe,bench_sweep_cycles,524
 qtm_pipe,bench_write_latency_cycles,6
-qtm_pipe,cell_area_um2,2685.1
+qtm_pipe,cell_area_um2,2685.52
 qtm_pipe,core_area_um2,11316.1
 qtm_pipe,die_area_um2,11801.1
 qtm_pipe,excepted_endpoints,0
 qtm_pipe,exceptions,4
-qtm_pipe,hold_slack_ns,0.002872
+qtm_pipe,hold_slack_ns,0.005043
 qtm_pipe,period_ns,0.909
-qtm_pipe,power_mw,66.4492
-qtm_pipe,setup_slack_ns,0.003527
+qtm_pipe,power_mw,66.4491
+qtm_pipe,setup_slack_ns,0.006329
 qtm_pipe,synth_cells,15660
 qtm_pipe,timed_endpoints,14984
-qtm_pipe,wire_length_um,186484
+qtm_pipe,wire_length_um,186286
 qtm_slice,bench_events_per_cycle,4
 qtm_slice,bench_flip_latency_cycles,2
 qtm_slice,bench_sweep_cycles,524

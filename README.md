@@ -14,26 +14,26 @@ Tcl flow under make.
 
 ![qtm_slice after routing](runs/qtm_slice_final.png)
 
-The top `qtm_slice` after detailed routing and fill, with its four
+The top `qtm_slice` after detailed routing and fill at 82d1702, with its four
 partitions (above). The routed partition is in `runs/qtm_pipe_final.png`.
 
-Nothing is signed off. The partition was rebuilt with a new clock tree
-(runs r8 and r9, `runs/pipe_clock_tree.rst`). Its last sign-off run, on r9
-finished by hand without its ECO, misses only setup by 0.8 ps (a path into a
-macro, an estimate), the VSS drop (0.466% against 0.4%) and the record of its
-power, which the new macro count changed. The top has not been rebuilt since the second full pass
-(`runs/full_pass.rst`, built by hand at 82d1702). Its floorplan, pin plan,
-repeater rows, event buffers and power grid have changed since, and these
-changes were judged at placement and global route only
-(`runs/slice_floorplan.rst`, `runs/slice_grid.rst`), so the top's figures
-below still come from 82d1702. `make signoff` has not yet been run end to
-end in one go, and it is the next step.
+The partition `qtm_pipe` is signed off: its sign-off run on run r10b reads
+SIGNOFF PASS and is recorded (`runs/pipe_r10.rst`). The top `qtm_slice` is
+not. Its new floorplan, pin plan, repeater rows, event strip, power grid and
+boundary went through routing in a trial build (trial10, made against the
+previous partition, r9), whose partial sign-off run meets setup and hold at
+every corner, the IR budget (1.04% against 2.1%), the port buffers and the
+abstract check, and leaves 21 router violations at two places, one LVS short
+and two DRC markers at one of them, and 48 slews over the limit
+(`runs/slice_trial10.rst`). The top has not yet been built against r10,
+and `make signoff` has not yet been run end to end in one go.
 
-The partition's figures come from run r9, built by `make pipe` from the flow
-of 7c3d4bb (stages from the clock tree on, the rest unchanged since r5), and
-its sign-off run. The top's come from the second full sign-off run of the top
-built at 82d1702 (configuration of c4421f1), and the flat figures from the
-project's own scripts on that run's netlists and parasitics.
+The partition's figures come from r10b: built by `make pipe` with its tree
+and route stages at 551e15a, then its ECO and finish stages run again at
+cc3ce6c on the same routed database (the commands of make's recipes), and its
+sign-off run. The top's routed figures come from trial10 (1ac7b90, route and
+later stages at 8b69711 and f0f0b30); the rest of the top's figures, and the
+flat ones, still come from the second full pass at 82d1702.
 
 Closed:
 - the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the
@@ -51,30 +51,30 @@ Closed:
   review or a failing test, recorded in `runs/`
 - scan: 9 chains per partition and 13 at the top, stitched by location; the
   shift simulation passed all 49 chains of the last full pass
-- the partition's clock tree: port-register skew, clock-pin slew and the
-  test-enable slew pass at r8 and r9 (`runs/pipe_clock_tree.rst`)
-- the partition's structure, crossings, equivalence, gate-level simulation,
-  routing, DRC, LVS by metal trace, power, electrical and mutants pass in
-  r9's sign-off run
+- the partition `qtm_pipe`: SIGNOFF PASS on r10b, recorded, with setup
+  +6.3 ps and hold +5.0 ps, VSS drop 0.325% against 0.4%, every clock,
+  electrical, DRC, LVS (by metal trace), equivalence, gate-level and mutant
+  check passing (`runs/pipe_r10.rst`, `runs/pipe_clock_tree.rst`)
+- the epoch counter's setup miss at the top: `epoch_number + 1` is held in a
+  register (RTL change with its reason in `runs/slice_epoch.rst`), +201.7 ps
+  at global route in trial10
 - the hand-off views of both levels (`make views`, `runs/handoff_views.rst`)
   and the withdrawn-memory step of `make signoff` with its failing case
 - CI (`make check`, which ends with `check: 5 passed, 0 failed`)
 
 Open (each in `signoff/pending` with its figure, or below):
-- the partition: setup -0.8 ps, VSS drop 0.466% at a memory clock buffer,
-  the ECO's reroute, which did not converge, and its record
-- the top, from the run of 82d1702: setup -113.2 ps at pipe 3's scan outputs,
-  -6.9 ps on the epoch counter (a chain of OR gates on the increment, which
-  needs an RTL change not yet made), hold -19.4 ps, slew 0.80 ns at the
-  repeaters over the partitions, 68 unbuffered event ports, 5 router
-  violations, 117 M6 DRC markers and one LVS short at the partition
-  boundary, IR drop 7.45% against 2.1%. The cause of each is found and a
-  change is in the flow (scan ports and repeater rows: +211 ps and 36 pins
-  up to 328 ps at global route; event buffers; no top M6 inside an outline;
-  a grid fed at the partitions' centres, 1.28% and 1.73% in the grid study),
-  but none is yet through routing and sign-off
-- the top's ECO: each detailed-route round on the whole top took 26 minutes
-  at the last pass; the ECO still reroutes with the whole design in view
+- the top against r10: not yet built; trial10 is the top's latest routed
+  build. There: 18 M6 shorts of column channel branch nets against the
+  obstructions at the east partitions' west outline (x = 211.4 um), one
+  M5 short to VDD at pipe 1's north edge (also the LVS short and the two
+  DRC bend markers), and 48 pins over 0.32 ns, worst 0.442 ns at a channel
+  entry buffer 140 um from its driver
+- the ECO's reroute: both levels now route every wire again from the global
+  routes after an ECO change (62 minutes for the partition at 8 threads,
+  about 3 hours expected at the top); routing only the changed nets with the
+  other wires held was tried and did not converge (`runs/pipe_r10.rst`)
+- the top's record, the levels check and the flat and IR-sum checks, which
+  wait for the top's build against r10
 - the top's Liberty view reads 5 of 11 compared paths more than 5 ps from
   flat timing (`runs/handoff_views.rst`)
 - the partition's snapshot monitor runs in the partition's own bench, which
@@ -83,37 +83,38 @@ Open (each in `signoff/pending` with its figure, or below):
 
 ## Targets and results
 
-Partition figures come from the sign-off run of r9 (flow of 7c3d4bb, built by
-`make pipe` to detailed route). Its ECO did not converge and was stopped, so
-the database was finished by hand from the routed one with the ECO left out
-(`runs/pipe_clock_tree.rst`). Top figures come from the second full sign-off
-run of the top built at 82d1702 (configuration of c4421f1), and flat figures
-from the project's own scripts on the netlists and parasitics of that run and
-of the partition's run r5. Paths through the macros rest on their
-typical-only views with a 10% derate and are estimates.
+Partition figures come from the sign-off run of r10b (tree and route stages
+at 551e15a, ECO and finish at cc3ce6c, `runs/pipe_r10.rst`), which reads
+SIGNOFF PASS. Top figures marked trial10 come from the partial sign-off run of
+the top's trial build (`runs/slice_trial10.rst`), made against the partition
+of r9; the other top figures come from the second full sign-off run of the top
+built at 82d1702 (configuration of c4421f1), and flat figures from the
+project's own scripts on the netlists and parasitics of that run and of the
+partition's run r5. Paths through the macros rest on their typical-only
+views with a 10% derate and are estimates.
 
 | target | limit | qtm_pipe | qtm_slice | source |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps | missed, -0.8 ps into a macro (estimate) | missed, -113.2 ps at scan-out ports, -6.9 ps inside; flat -91.3 ps | sign-off slack; `make own-flat-func-SS` |
-| hold at SS and FF | 0 | met, +0.6 ps | missed, -19.4 ps on 3 scan shift paths; flat -3.5 ps | sign-off slack; flat timing |
+| core clock at SS, 0.63 V, 100 C | 909 ps | met, +6.3 ps (estimate through the macros) | met in trial10, +4.0 ps; flat -91.3 ps (82d1702) | sign-off slack; `make own-flat-func-SS` |
+| hold at SS and FF | 0 | met, +5.0 ps | met in trial10, +2.9 ps; flat -3.5 ps (82d1702) | sign-off slack; flat timing |
 | event, timer, AHB and interrupt budgets | 360, 500, 1,000, 410 ps | sdc check passes | sdc check passes | sign-off sdc |
-| core insertion | at most 595 ps | 278 ps inside (r5) | 440.8 to 572.8 ps flat at SS | sign-off clocks; `make own-clock-SS` |
-| skew across partitions | at most 100 ps | \- | 34.6 ps between the levels' means | `make own-clock-SS` |
-| port-register skew | 5% of the period | met (52.4 ps in r5) | met | sign-off clocks |
-| clock-pin slew at TT | 60 ps | met (88.6 ps in r5) | met | sign-off clocks |
-| SLVT share | at most 32% | 2.9% | 0.5% | floorplan check on the final layouts |
+| core insertion | at most 595 ps | 275.6 ps mean at the port registers at SS | 440.8 to 572.8 ps flat at SS (82d1702) | sign-off clocks; `make own-clock-SS` |
+| skew across partitions | at most 100 ps | \- | 34.6 ps between the levels' means (82d1702) | `make own-clock-SS` |
+| port-register skew | 5% of the period | met, 29.6 ps at SS | met in trial10 | sign-off clocks |
+| clock-pin slew at TT | 60 ps | met, 27.3 ps | met in trial10 | sign-off clocks |
+| SLVT share | at most 32% | 2.9% (second full pass) | 0.5% (82d1702) | floorplan check on the final layouts |
 | starting utilisation | 53% | 52.98% | 52.49% | floorplan check |
 | plain channels | at most 12 um | \- | 11.84 and 11.88 um | floorplan check |
-| static IR drop | 0.4% + 2.1% per rail | missed, 0.466% on VSS | missed, 7.45%; 7.91% with the partition's | sign-off ir; `make own-ir-sum` |
-| routing | no overflow, no violation | 0 and 0 | 0 and 5 | route, sign-off routing |
-| DRC, LVS | stock classes only | pass (LVS by metal trace) | 117 DRC markers on M6 (bends, spacing); LVS one short | sign-off drc, lvs |
-| cells | plan 18,000 and 22,213 | 15,660 at synthesis, 18,680 placed | 22,213 at synthesis | sign-off size, synthesis |
+| static IR drop | 0.4% + 2.1% per rail | met, 0.325% on VSS | met in trial10, 1.04% on VDD and 1.03% on VSS; the sum not yet run | sign-off ir; `make own-ir-sum` |
+| routing | no overflow, no violation | 0 and 0 | 0 and 21 in trial10 | route, sign-off routing |
+| DRC, LVS | stock classes only | pass (LVS by metal trace) | trial10: 2 M5.AUX.3 markers and one LVS short, VDD to a signal, both at (282.4, 176.3) um | sign-off drc, lvs |
+| cells | plan 18,000 and 22,213 | 15,660 at synthesis, 13,776 in sign-off's count (buffers and ties aside) | 22,298 at synthesis (1ac7b90) | sign-off size, synthesis |
 | macros | 12 and 6, no 256x64 | 12 | 6 + 4 partitions | memory check, floorplan check |
 | events per cycle | at least 4.0 | | 4.000 | bench, `test=workload` |
 | sweep | at most 1,024 cycles | | 546 worst | bench, all runs |
 | event-to-write latency | at most 6 cycles | | 6 | bench |
 | flip latency | at most 4 cycles | | 2 | bench |
-| power on the workload | | 66.4 mW | 428.1 mW for the slice, the four partitions included | sign-off power |
+| power on the workload | | 66.4 mW | 428.1 mW for the slice, the four partitions included (82d1702) | sign-off power |
 
 ## Using the repository
 
