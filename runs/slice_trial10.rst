@@ -68,14 +68,26 @@ Router violations
 - 18 shorts on M6 against obstructions at x = 211.39 to 211.69 um, the west
   outline of the east column's partitions and the 0.1 um band before it, on
   7 column channel branch nets (``channel_branch_7``, ``_8``, ``_9``,
-  ``_292``, ``_294``, ``_304``, ``_307``), each an M6 stub running into the
-  outline at its pin row (for example y = 77.0 um,
-  ``slice_trial10_west_edge.png``: the partition on the right, the stub at
-  the middle). The pins there are on M4, which the band leaves open on the
-  west edges; why the router reached them on M6 was not read.
-- 3 on M5 at (282.3, 176.3) um, ``net3191`` and ``net3192`` against a VDD
-  shape at the north edge of pipe 1 (spacing, end of line and the short
-  that LVS reports).
+  ``_292``, ``_294``, ``_304``, ``_307``), each an M6 piece running into the
+  band (for example at y = 77.0 um, ``slice_trial10_west_edge.png``: the
+  partition on the right, the piece at the middle). The pins there are on
+  M4, which the band leaves open on the west edges. Read on
+  ``channel_branch_307`` (corner buffer at x = 206.3 um to ``cfg_wdata[30]``
+  of pipes 2 and 3): the route leaves the channel on M6, runs down the band
+  on M7 from y = 83.4 to 77.0 um, and comes back to M6 through a VIA67
+  inside the band (x = 211.45) before M5 and M4 take it to the pin at
+  y = 78.67. M4 reaches the pin; the vertical part found no room on M3 and
+  M5 in the column channel next to the edge, and the band is open on M7.
+  Not yet fixed.
+- 3 on M5 at (282.3, 176.3) um, ``net3191`` and ``net3192`` against VDD at
+  the north edge of pipe 2 (spacing, end of line and the short that LVS
+  reports). The nets join the event strip's input buffers to
+  ``u_pipe2/evt_queue[4]`` and ``[5]``, M5 pins on the north edge at
+  x = 282.24 and 282.43 um. The core grid's M6 VDD strap runs 0.28 um above
+  that edge (y = 176.32 to 176.61), and its via stack down to the strip's
+  M1 rail puts an M5 VDD stub at x = 282.31 to 282.43, flush with the
+  ``evt_queue[5]`` pin. The grid's stubs over the strip have to keep off
+  the event pins' columns. Not yet fixed.
 
 Slew
 ----
