@@ -76,9 +76,9 @@ Router violations
   of pipes 2 and 3): the route leaves the channel on M6, runs down the band
   on M7 from y = 83.4 to 77.0 um, and comes back to M6 through a VIA67
   inside the band (x = 211.45) before M5 and M4 take it to the pin at
-  y = 78.67. M4 reaches the pin; the vertical part found no room on M3 and
-  M5 in the column channel next to the edge, and the band is open on M7.
-  Not yet fixed.
+  y = 78.67. The band is open on M7. Why the router took M7 in the band
+  for the vertical part, and not M3 or M5 in the column channel, was not
+  read. Not yet fixed.
 - 3 on M5 at (282.3, 176.3) um, ``net3191`` and ``net3192`` against VDD at
   the north edge of pipe 2 (spacing, end of line and the short that LVS
   reports). The nets join the event strip's input buffers to

@@ -66,7 +66,7 @@ Open (each in `signoff/pending` with its figure, or below):
 - the top against r10: not yet built; trial10 is the top's latest routed
   build. There: 18 M6 shorts of column channel branch nets against the
   obstructions at the east partitions' west outline (x = 211.4 um), one
-  M5 short to VDD at pipe 1's north edge (also the LVS short and the two
+  M5 short to VDD at pipe 2's north edge (also the LVS short and the two
   DRC bend markers), and 48 pins over 0.32 ns, worst 0.442 ns at a channel
   entry buffer 140 um from its driver
 - the ECO's reroute: both levels now route every wire again from the global
