@@ -141,7 +141,42 @@ if {$level eq "qtm_pipe"} {
   add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114
 }
 
+# Event pin columns
+# A partition's event pins are M5 stubs on its north edge, 0.192 um apart.
+# The core grid's M5 straps over the event strip fell among them, flush with
+# pipe 2's evt_queue[5] (trial10: a short to VDD and two M5 bend markers),
+# so the straps are kept off each pin group by an M5 obstruction that lives
+# only while the grid is drawn. The strip's rails still meet straps 5.4 um
+# either side.
+set pin_keepouts {}
+if {$level eq "qtm_slice"} {
+  set m5 [$tech findLayer M5]
+  set core_top [[$block getCoreArea] yMax]
+  foreach inst $partitions {
+    set outline [$inst getBBox]
+    set pin_x {}
+    foreach iterm [$inst getITerms] {
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] eq $m5 && [$box yMax] == [[$inst getMaster] getHeight]} {
+            lappend pin_x [$box xMin] [$box xMax]
+          }
+        }
+      }
+    }
+    if {[llength $pin_x]} {
+      set x0 [expr {[$outline xMin] + [tcl::mathfunc::min {*}$pin_x] - [dbu 0.5]}]
+      set x1 [expr {[$outline xMin] + [tcl::mathfunc::max {*}$pin_x] + [dbu 0.5]}]
+      lappend pin_keepouts [odb::dbObstruction_create $block $m5 $x0 [$outline yMax] $x1 $core_top]
+    }
+  }
+}
+
 pdngen
+
+foreach obstruction $pin_keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
 
 if {$level eq "qtm_slice"} {
   # Top M6 at the partitions
@@ -178,14 +213,20 @@ if {$level eq "qtm_slice"} {
   # The top's wires and via pads keep 0.1 um off each outline on M2 to M6,
   # which covers the spacing to the partition's obstructions (0.018 um on M2
   # and M3, 0.072 um above), except on the pin layer of an edge, M4 on the
-  # west and M5 on the north. M7 stays open for the crossings.
+  # west and M5 on the north. M7 is closed only in the west and east bands:
+  # trial10's router ran seven channel nets down a west band on M7 and
+  # dropped them through VIA67 onto the band's closed M6 (18 shorts), and
+  # the crossings over the partitions run north and south.
   set band [dbu 0.1]
+  set m7 [$tech findLayer M7]
   foreach inst $partitions {
     set outline [$inst getBBox]
     set x0 [$outline xMin]
     set y0 [$outline yMin]
     set x1 [$outline xMax]
     set y1 [$outline yMax]
+    odb::dbObstruction_create $block $m7 [expr {$x0 - $band}] [expr {$y0 - $band}] $x0 [expr {$y1 + $band}]
+    odb::dbObstruction_create $block $m7 $x1 [expr {$y0 - $band}] [expr {$x1 + $band}] [expr {$y1 + $band}]
     foreach layer {M2 M3 M4 M5 M6} {
       set tech_layer [$tech findLayer $layer]
       if {$layer ne "M4"} {

@@ -171,20 +171,25 @@ proc move_port_buffers {} {
 # Repeaters at the channel corners
 # A net between column B's partitions and the west of the crossing runs along
 # the row channel of column A and then along the column channel. It gets a
-# buffer where it enters the row channel from the column and another at the
-# crossing, so that repair and the router follow the channels rather than a
-# line straight over column A, where no cell can stand. The two buffers are
-# 140 um apart, under the 150 um repeater spacing. They are not kept from
-# later repairs: the resizer cannot buffer a net whose load is dont_touch
+# buffer where it enters the row channel from the column, one at the
+# crossing and one between them at the west end of the row channel's east
+# part, so that repair and the router follow the channels rather than a line
+# straight over column A, where no cell can stand. With only the two end
+# buffers 140 um apart, the router ran links on M2 (four of six read in
+# trial10) and sign-off read up to 0.442 ns at 48 of their loads, so the
+# links are now 66 and 74 um long. The buffers are not kept from later
+# repairs: the resizer cannot buffer a net whose load is dont_touch
 # (RSZ-3006).
 proc plan_channel_repeaters {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set crossing [lindex [[$block findRegion crossing] getBoundaries] 0]
   set entry_box [lindex [[$block findRegion row_channel_west] getBoundaries] 0]
+  set middle_box [lindex [[$block findRegion row_channel_east] getBoundaries] 0]
   set crossing_x [expr {([$crossing xMin] + [$crossing xMax]) / 2}]
   set channel_y [expr {([$crossing yMin] + [$crossing yMax]) / 2}]
   set entry_x [expr {max($crossing_x - [dbu 140.0], [$entry_box xMin] + [dbu 0.6])}]
+  set middle_x [expr {[$middle_box xMin] + [dbu 0.6]}]
 
   # The global placer's own repair left buffers east of column A's west edge,
   # on straight lines over the array, and the channel regions then held them
@@ -247,14 +252,18 @@ proc plan_channel_repeaters {} {
       }
     }
     set entry [odb::dbInst_create $block $master channel_entry_$count]
+    set middle [odb::dbInst_create $block $master channel_middle_$count]
     set corner [odb::dbInst_create $block $master channel_corner_$count]
-    set link [odb::dbNet_create $block channel_link_$count]
+    set west_link [odb::dbNet_create $block channel_link_west_$count]
+    set east_link [odb::dbNet_create $block channel_link_east_$count]
     set branch [odb::dbNet_create $block channel_branch_$count]
     if {$driven_from_east} {
-      # Partition output: pin, corner, entry, loads in the west
+      # Partition output: pin, corner, middle, entry, loads in the west
       [$corner findITerm A] connect $net
-      [$corner findITerm Y] connect $link
-      [$entry findITerm A] connect $link
+      [$corner findITerm Y] connect $east_link
+      [$middle findITerm A] connect $east_link
+      [$middle findITerm Y] connect $west_link
+      [$entry findITerm A] connect $west_link
       [$entry findITerm Y] connect $branch
       foreach iterm $other_pins {
         $iterm disconnect
@@ -265,10 +274,12 @@ proc plan_channel_repeaters {} {
         $bterm connect $branch
       }
     } else {
-      # Partition input: driver in the west, entry, corner, pins
+      # Partition input: driver in the west, entry, middle, corner, pins
       [$entry findITerm A] connect $net
-      [$entry findITerm Y] connect $link
-      [$corner findITerm A] connect $link
+      [$entry findITerm Y] connect $west_link
+      [$middle findITerm A] connect $west_link
+      [$middle findITerm Y] connect $east_link
+      [$corner findITerm A] connect $east_link
       [$corner findITerm Y] connect $branch
       foreach iterm $east_pins {
         $iterm disconnect
@@ -276,13 +287,15 @@ proc plan_channel_repeaters {} {
       }
     }
     $entry setLocation $entry_x $channel_y
+    $middle setLocation $middle_x $channel_y
     $corner setLocation [expr {$crossing_x - [$master getWidth] / 2}] $channel_y
-    $entry setPlacementStatus PLACED
-    $corner setPlacementStatus PLACED
+    foreach buffer [list $entry $middle $corner] {
+      $buffer setPlacementStatus PLACED
+    }
     incr count
   }
   claim_channel_buffers
-  puts "plan_channel_repeaters: $count nets to column B through the row channel, [expr {2 * $count}] buffers"
+  puts "plan_channel_repeaters: $count nets to column B through the row channel, [expr {3 * $count}] buffers"
 }
 
 # Hold repair
