@@ -55,11 +55,18 @@ proc net_pins {} {
   return $pins
 }
 
-# Cells by place and master
+# Cells by place and footprint
+# The kit's threshold flavours of a cell differ only in their implant layers,
+# so a swap between them leaves every wire as it is.
+proc cell_layout {inst} {
+  regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {} footprint
+  return "[$inst getLocation] [$inst getOrient] $footprint"
+}
+
 proc cell_layouts {} {
   set layouts [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set layouts [$inst getName] "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
+    dict set layouts [$inst getName] [cell_layout $inst]
   }
   return $layouts
 }
@@ -105,7 +112,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $layouts_before $name]
-      && [dict get $layouts_before $name] eq "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"} {
+      && [dict get $layouts_before $name] eq [cell_layout $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -141,7 +148,7 @@ foreach inst [$block getInsts] {
 }
 if {![dict size $changed_nets]} {
   global_route -end_incremental
-  puts "eco: no cell changed, the wires stay as they are"
+  puts "eco: no net or cell footprint changed, the wires stay as they are"
   save_stage 5_3_eco
   exit 0
 }
