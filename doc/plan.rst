@@ -600,31 +600,42 @@ the platform's ``setRC.tcl`` and the LVT library at SS
 and the slew at the next buffer. The estimate row uses the average wire that
 the placement stage's estimates use.
 
-========  =========  =======  ========  ========  ========  ========
-Layer     Buffer     100 um   150 um    175 um    200 um    250 um
-========  =========  =======  ========  ========  ========  ========
-M4        BUFx4      843/91   795/156   793/197   802/243   841/351
-M4        BUFx8      682/69   665/129   679/167   694/211   738/313
-M6        BUFx4      746/73   657/116   641/141   633/169   628/233
-M6        BUFx8      572/51   519/85    510/107   511/132   523/191
-Estimate  BUFx4      902/103  899/192   920/248   953/313   1043/465
-========  =========  =======  ========  ========  ========  ========
+========  ======  ========  ========  ========  ========  ========
+Layer     Buffer  100 um    150 um    175 um    200 um    250 um
+========  ======  ========  ========  ========  ========  ========
+M2        BUFx4   1067/136  1121/266  1181/350  1253/446  1410/671
+M2        BUFx8   943/122   1019/248  1082/330  1156/423  1316/643
+M4        BUFx4   843/91    795/156   793/197   802/243   841/351
+M4        BUFx8   682/69    665/129   679/167   694/211   738/313
+M6        BUFx4   746/73    657/116   641/141   633/169   628/233
+M6        BUFx8   572/51    519/85    510/107   511/132   523/191
+Estimate  BUFx4   902/103   899/192   920/248   953/313   1043/465
+========  ======  ========  ========  ========  ========  ========
 
 Each entry is ps per mm and the slew in ps. A BUFx4 line is fastest at
 175 um on M4 and 250 um on M6, and a BUFx8 line at 125 to 150 um on M4 and
-175 to 200 um on M6. The curves are flat, and at 150 um every line of the
-table lies within 5% of its fastest spacing with a slew of at most 192 ps,
-well under the 320 ps limit.
+175 to 200 um on M6. The curves are flat, and at 150 um every M4, M6 and
+estimate line lies within 5% of its fastest spacing with a slew of at most
+192 ps, well under the 320 ps limit. M2 is fastest at 75 to 100 um and
+reaches 266 ps of slew at 150 um.
 
 Every top net longer than 150 um therefore gets repeaters at most 150 um
 apart. The placement stage gives the resizer that wire length limit. A net
 between the top's column and a partition of column B runs along the row
 channel of column A and down or up the column channel, which is longer than
 150 um for every such net. It gets a buffer where it enters the row channel
-from the column and another at the crossing, 140 um apart, so that the
-resizer's later repeaters and the router follow the channels and not a line
-straight over column A. In fp3 that gave 317 nets 634 buffers, and after
-global route no input pin was over 320 ps (243 in fp0).
+from the column, one at the crossing and one at the west end of the row
+channel's east part, 74 and 66 um apart, so that the resizer's later
+repeaters and the router follow the channels and not a line straight over
+column A.
+
+The row channel is 11.9 um high and carries all 317 of these links, so the
+router puts many of them on M2, whose lines are the slowest in the table. The
+first layout had only the two outer buffers, 140 um apart. Sign-off's
+extraction read 0.442 ns at the worst load of a link routed on M2, against
+about 240 ps that the table gives for 140 um, so the table is optimistic by
+close to a factor of two on M2 (trial10). At 75 um the table gives 88 ps on
+M2, which keeps a link under the 320 ps limit even at twice that.
 
 Scan pins
 ~~~~~~~~~

@@ -10,6 +10,7 @@ set study_dir $::env(STUDY_DIR)
 
 # Layers: kohm and fF per um, as in setRC.tcl, and the flow's placement estimate
 set layers {
+  M2 {0.0462311 0.184542}
   M4 {0.0203083 0.189434}
   M6 {0.0118619 0.176146}
   estimate {0.0323151 0.173323}
