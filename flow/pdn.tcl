@@ -213,20 +213,26 @@ if {$level eq "qtm_slice"} {
   # The top's wires and via pads keep 0.1 um off each outline on M2 to M6,
   # which covers the spacing to the partition's obstructions (0.018 um on M2
   # and M3, 0.072 um above), except on the pin layer of an edge, M4 on the
-  # west and M5 on the north. M7 is closed only in the west and east bands:
-  # trial10's router ran seven channel nets down a west band on M7 and
-  # dropped them through VIA67 onto the band's closed M6 (18 shorts), and
-  # the crossings over the partitions run north and south.
+  # west and M5 on the north.
+  #
+  # M7 is closed along the west and east edges, from the band to 1.2 um
+  # inside the outline, two global routing cells. In trial10 and trial11 the
+  # router took column channel nets up to M7 in the band or just inside the
+  # west outline of pipes 2 and 3 and brought them down through VIA67 onto
+  # closed M6 there (18 and 6 shorts). We take this to come from the routing
+  # cell that straddles the edge and keeps some M6 capacity. The crossings
+  # over the partitions run north and south, away from these edges.
   set band [dbu 0.1]
   set m7 [$tech findLayer M7]
+  set m7_inset [dbu 1.2]
   foreach inst $partitions {
     set outline [$inst getBBox]
     set x0 [$outline xMin]
     set y0 [$outline yMin]
     set x1 [$outline xMax]
     set y1 [$outline yMax]
-    odb::dbObstruction_create $block $m7 [expr {$x0 - $band}] [expr {$y0 - $band}] $x0 [expr {$y1 + $band}]
-    odb::dbObstruction_create $block $m7 $x1 [expr {$y0 - $band}] [expr {$x1 + $band}] [expr {$y1 + $band}]
+    odb::dbObstruction_create $block $m7 [expr {$x0 - $band}] [expr {$y0 - $band}] [expr {$x0 + $m7_inset}] [expr {$y1 + $band}]
+    odb::dbObstruction_create $block $m7 [expr {$x1 - $m7_inset}] [expr {$y0 - $band}] [expr {$x1 + $band}] [expr {$y1 + $band}]
     foreach layer {M2 M3 M4 M5 M6} {
       set tech_layer [$tech findLayer $layer]
       if {$layer ne "M4"} {
