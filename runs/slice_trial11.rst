@@ -1,0 +1,78 @@
+Top trial builds trial11 and trial12: boundary shorts and channel slews
+======================================================================
+
+trial10 left the top with three faults (``slice_trial10``): shorts where
+column channel nets reached M6 in and beside the east partitions' west
+outline, one M5 short where a grid strap stood flush with an event pin, and
+48 slews over 0.32 ns on the row channel's links. trial11 and trial12 are
+the top's builds after the fixes, both against r10b's partition views
+(``pipe_r10``), in work trees of their own at 6 threads.
+
+Fixes in trial11 (53a7cd1)
+--------------------------
+
+- Links. Six of the 48 slow links were read from the routed database. Four
+  ran 139 um on M2 (0.38 to 0.44 ns at their loads), two on M4 (under the
+  limit). The repeater study, now with M2 (``doc/plan.rst``, repeater
+  spacing), gives 266 ps of slew for 150 um of M2 with a BUFx4, and
+  sign-off's extraction read close to twice the study's figure. Each link
+  now has a third buffer at the west end of the row channel's east part, so
+  the two pieces are 74 and 66 um long.
+- Event pins. Each partition's 17 event pins sit on its north edge on M5,
+  0.192 um apart. The core grid's M5 straps over the event strip (pitch
+  5.4 um) fell among them: at pipe 2 a VDD strap at x = 282.31 to
+  282.43 um, flush with ``evt_queue[5]`` at 282.43, and a VSS strap at
+  282.12 to 282.24 um. An M5 obstruction over each pin group, 0.5 um
+  beyond its end pins, now stands while pdngen draws the grid and is
+  removed after it. Read in trial11's grid: the two straps at pipe 2 are
+  gone and the next ones stand at 276.9 and 287.7 um.
+- West band. M7 was closed in the 0.1 um bands along the west and east
+  outlines.
+
+trial11
+-------
+
+============  ===========  =========================================================
+Stage         Time         Result
+============  ===========  =========================================================
+place         325 s        317 links, 951 channel buffers
+cts           347 s        setup met, hold +7.7 ps (estimated wires)
+route         7,254 s      global route: 0 overflow, setup -20.8 ps, hold +1.8 ps;
+                           detailed route: 6,444 violations after the first round,
+                           34 after the fourth, 15 from the fifth to the 42nd,
+                           6 after 64 rounds
+eco           92 s         extracted: setup +4.9 ps, hold +2.9 ps, 0 slew and
+                           capacitance misses, nothing to change
+finish        77 s
+============  ===========  =========================================================
+
+The route took 2 hours against trial10's 3 hours 23 minutes, since fewer
+violations were left for the late rounds. The slews are gone: the ECO read
+none on extracted wires, and sign-off's electrical check passes (48 pins
+over in trial10). The M5 short at pipe 2's north edge is gone.
+
+Six M6 shorts remain, on three column channel nets (``channel_branch_1``,
+``_7`` and ``_9``) to M4 pins on pipe 2's west edge
+(``slice_trial11_west_edge.png``, x = 207 to 215 um, y = 86 to 118 um).
+Each route leaves the corner buffer in the crossing, goes east on M6 through
+the row channel of column B, climbs to M7 at x = 211.5 to 211.7 um (0.02
+to 0.24 um inside pipe 2's outline, where M7 is open), runs north over the
+partition, and comes back down through VIA67 onto M6 inside the outline,
+where M6 is closed, before M6, M5 and M4 take it west to the pin. The
+bands' M7 obstruction moved the climb from the band to just inside the
+outline. Global routing cells are 0.57 um wide, and the cell on the
+outline starts 0.018 um west of it. We take the fault to come from that
+cell, which keeps some M6 capacity, so the global router gives the net M6
+and M7 there. The router's capacity map was not read.
+
+Fix in trial12 (1de940c)
+------------------------
+
+M7 is now closed from the band to 1.2 um inside the outline along the west
+and east edges of every partition, which covers the two routing cells at
+the edge whatever their alignment. The crossings over the partitions run
+north and south to the event pins, away from these edges.
+
+trial12 was run from the grid stage with make's recipe commands
+(``run_stages.sh`` in its folder), since make in that tree also began to
+rebuild the partition, whose stamps predate this commit's scripts.
