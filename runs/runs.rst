@@ -69,6 +69,13 @@ qtm_pipe    f0f0b30    eco     +2.2        \-          -14.2      0         0   
 qtm_pipe    f0f0b30    final   +3.5        0           +2.9       0         0      \-        pipe_r10
 qtm_pipe    cc3ce6c    eco     +2.2        \-          -14.2      0         0      \-        pipe_r10
 qtm_pipe    cc3ce6c    final   +6.3        0           +5.0       0         0      \-        pipe_r10
+qtm_pipe    760f569    route   met         0           +5.0       0         0      \-        pipe_r11
+qtm_pipe    760f569    eco     +0.2        \-          +2.9       0         0      \-        pipe_r11
+qtm_pipe    760f569    final   +7.3        0           +2.1       0         0      \-        pipe_r11
+qtm_slice   53a7cd1    cts     met         0           +7.7       \-        \-     \-        slice_trial11
+qtm_slice   53a7cd1    route   -20.8       -135.1      +1.8       0         6      \-        slice_trial11
+qtm_slice   59bc628    eco     +4.9        \-          +2.9       0         6      \-        slice_trial11
+qtm_slice   59bc628    final   +4.9        0           +2.9       0         6      \-        slice_trial11
 ==========  =========  ======  ==========  ==========  =========  ========  =====  ========  =========================
 
 Hold, read at the same points (worst of SS and FF): the partition -5.3 ps
@@ -115,3 +122,10 @@ is SIGNOFF PASS. The rows marked 1ac7b90* are the top's trial build
 8b69711 and f0f0b30, 6 threads); its final row is a partial sign-off run,
 and its DRC column the router's 21 violations.
 
+Run r11 (``pipe_r11``) is ``make pipe`` at 760f569 in one go; its route
+row is timed on the global routes after the route stage's repair, its eco
+row is extracted timing before the repair, and its final row is its
+sign-off run (FAIL, one slew). The top's trial11 rows (``slice_trial11``)
+were built by make against r10b's partition; its work tree moved to
+59bc628 during the route, which changed only the ECO script. Its final row
+is its full sign-off run, and its DRC column the router's 6 shorts.

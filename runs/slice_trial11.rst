@@ -65,6 +65,38 @@ outline starts 0.018 um west of it. We take the fault to come from that
 cell, which keeps some M6 capacity, so the global router gives the net M6
 and M7 there. The router's capacity map was not read.
 
+trial11's sign-off run
+~~~~~~~~~~~~~~~~~~~~~~
+
+A full ``signoff run signoff/qtm_slice.toml`` on trial11, with r10b's
+sign-off folder as the partition's run, and the project's own checks on
+its netlists and parasitics (``make own-ir-sum own-flat-* own-clock-*``):
+
+==============  =======  =====================================================
+Check           Result   Figure
+==============  =======  =====================================================
+slack           pass     setup +4.9 ps, hold +2.9 ps (-113.2 and -19.4 ps at
+                         82d1702)
+electrical      pass     every slew under 0.32 ns (48 pins over in trial10)
+ir              pass     1.29% on VDD and 1.74% on VSS against 2.1%
+lvs             pass     the M5 short of trial10 is gone
+drc             pass     no marker outside the classes that stock blocks break
+                         (130 of 648 windows, as sign-off draws them)
+levels          pass     against r10b's passing run
+macros, power   pass     305.8 mW with the four partitions
+routing         fail     the 6 M6 shorts above
+record          fail     setup, hold, excepted endpoints and power moved from
+                         the recorded run of 82d1702's configuration
+IR sum          pass     1.61% on VDD and 2.07% on VSS against 2.5%
+flat timing     pass     func at SS: setup +4.9 ps, hold +14.7 ps; at FF hold
+                         +2.9 ps; shift at SS and FF: hold +14.7 and +2.9 ps
+flat clock      pass     insertion 418.5 to 500.9 ps at SS (limit 595),
+                         skew of the level means 31.6 ps (limit 100)
+==============  =======  =====================================================
+
+Every other check passed too. The remaining failures of the verdict were
+pending rows under which nothing failed any more.
+
 Fix in trial12 (1de940c)
 ------------------------
 
