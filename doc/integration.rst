@@ -9,38 +9,39 @@ scan, and drops supply bumps on its M9 straps. The ports and registers are
 given in the Karun-QTM interface, and this page covers what the layout adds
 to them.
 
-Nothing here is signed off. Layout figures come from the last full pass
-(run record ``runs/full_pass.rst``). The top's final database is
-``build/qtm_slice/6_final.odb`` (sha256 baffd352386dd410...), built at
-82d1702 and judged by the top's second full sign-off run with the
-configuration of c4421f1. The partition in it is run r5 (flow of 2bf1bd8,
-recorded at 1897e54). The floorplan and the pin plan are being revised, so
-the outline and pin figures below will change, and they are regenerated from
-each final run with::
+Nothing here is signed off. Layout figures come from the top's trial build
+trial11 (run record ``runs/slice_trial11.rst``), built at 53a7cd1 against
+the partition of run r10b, which sign-off passes, and judged by a full
+sign-off run of the top and the project's own flat checks. trial11 fails
+sign-off only on 6 router shorts at pipe 2's west outline. Its final
+database is ``build/qtm_slice/6_final.odb`` of that build (sha256
+540aaea3eb08bdbe...). The outline and pin tables are regenerated from each
+final run with::
 
   openroad -exit -no_init -threads 2 scripts/pin_map.tcl
 
 which reads ``build/qtm_slice/6_final.odb`` (or ``PIN_MAP_DB``), prints the
 outline, the blocks, the pins grouped by edge and the supply straps, and
 checks the bump file against the straps. ``PIN_MAP_ALL=1`` adds every pin.
-The tables here were printed at 3e07074.
+The tables here were printed from trial11 at d910667.
 
 Outline and pins
 ----------------
 
-The die is 357.480 × 178.740 um (63,896 um²), and the core is inset 1.08 um
+The die is 358.290 × 178.200 um (63,847 um²), and the core is inset 1.08 um
 on every side. Coordinates are in um from the die's south-west corner. The
 partitions stand in a 2 × 2 array in the east, all in orientation R0, and
 the top's own cells and its six macros fill a column about 52 um wide along
-the west edge.
+the west edge. A strip of four rows over the array holds the event ports'
+buffers.
 
 =========  ==================  ====================  ==================
 Partition  Lower left          Upper right           Place
 =========  ==================  ====================  ==================
-u_pipe0    (53.136, 96.624)    (198.828, 177.624)    Column A, north
-u_pipe1    (53.136, 3.744)     (198.828, 84.744)     Column A, south
-u_pipe2    (210.672, 96.624)   (356.364, 177.624)    Column B, north
-u_pipe3    (210.672, 3.744)    (356.364, 84.744)     Column B, south
+u_pipe0    (53.904, 95.040)    (199.596, 176.040)    Column A, north
+u_pipe1    (53.904, 2.160)     (199.596, 83.160)     Column A, south
+u_pipe2    (211.488, 95.040)   (357.180, 176.040)    Column B, north
+u_pipe3    (211.488, 2.160)    (357.180, 83.160)     Column B, south
 =========  ==================  ====================  ==================
 
 Every signal pin is on the west, north or south edge, on M4 at the west edge
@@ -54,47 +55,48 @@ Edge   Port            Dir     Bits  Layer  From     To
 =====  ==============  ======  ====  =====  =======  =======
 west   core_clk        input   1     M4     2.076    2.076
 west   core_rst_n      input   1     M4     3.036    3.036
-west   ahb_haddr       input   16    M4     75.948   90.924
-west   ahb_hwdata      input   32    M4     76.140   96.108
-west   hclk            input   1     M4     76.524   76.524
-west   ahb_hrdata      output  32    M4     76.908   99.756
-west   tmr_time        input   32    M4     77.100   99.180
-west   ahb_hsel        input   1     M4     78.060   78.060
-west   ahb_hready      input   1     M4     79.788   79.788
-west   ahb_hsize       input   3     M4     82.668   92.076
-west   ahb_hresp       output  1     M4     83.436   83.436
-west   ahb_htrans      input   2     M4     86.700   175.212
-west   ahb_hwrite      input   1     M4     88.620   88.620
-west   ahb_hreadyout   output  1     M4     91.308   91.308
-west   tmr_epoch       input   1     M4     91.500   91.500
-west   irq_burst       output  1     M4     91.884   91.884
-west   hresetn         input   1     M4     93.228   93.228
-west   ahb_hprot       input   4     M4     175.404  175.980
-west   ahb_hburst      input   3     M4     176.172  176.556
-north  evt0_delta      input   7     M7     120.720  121.872
-north  evt0_queue      input   9     M7     122.064  123.600
-north  evt0_valid      input   1     M7     123.792  123.792
-north  evt1_delta      input   7     M7     129.168  130.320
-north  evt1_queue      input   9     M7     130.512  132.048
-north  evt1_valid      input   1     M7     132.240  132.240
-north  evt2_delta      input   7     M7     278.352  279.504
-north  evt2_queue      input   9     M7     279.696  281.232
-north  evt2_valid      input   1     M7     281.424  281.424
-north  evt3_delta      input   7     M7     286.800  287.952
-north  evt3_queue      input   9     M7     288.144  289.680
-north  evt3_valid      input   1     M7     289.872  289.872
-south  scan_in         input   49    M7     5.136    52.944
-south  scan_out        output  49    M7     36.432   52.560
-south  test_mode       input   1     M7     36.624   36.624
-south  scan_en         input   1     M7     51.600   51.600
+west   ahb_haddr       input   16    M4     75.564   90.924
+west   ahb_hrdata      output  32    M4     75.756   99.372
+west   tmr_time        input   32    M4     76.140   98.988
+west   ahb_hwdata      input   32    M4     76.332   96.684
+west   hresetn         input   1     M4     77.100   77.100
+west   ahb_hsize       input   3     M4     77.676   91.692
+west   ahb_hresp       output  1     M4     79.788   79.788
+west   ahb_htrans      input   2     M4     82.284   174.828
+west   ahb_hready      input   1     M4     82.476   82.476
+west   ahb_hreadyout   output  1     M4     83.244   83.244
+west   ahb_hwrite      input   1     M4     86.508   86.508
+west   irq_burst       output  1     M4     88.620   88.620
+west   ahb_hsel        input   1     M4     91.500   91.500
+west   tmr_epoch       input   1     M4     93.804   93.804
+west   hclk            input   1     M4     96.876   96.876
+west   ahb_hprot       input   4     M4     175.020  175.596
+west   ahb_hburst      input   3     M4     175.788  176.172
+north  evt0_delta      input   7     M7     120.336  121.488
+north  evt0_queue      input   9     M7     121.680  123.216
+north  evt0_valid      input   1     M7     123.408  123.408
+north  evt1_delta      input   7     M7     126.672  127.824
+north  evt1_queue      input   9     M7     128.016  129.552
+north  evt1_valid      input   1     M7     129.744  129.744
+north  evt2_delta      input   7     M7     277.968  279.120
+north  evt2_queue      input   9     M7     279.312  280.848
+north  evt2_valid      input   1     M7     281.040  281.040
+north  evt3_delta      input   7     M7     284.304  285.456
+north  evt3_queue      input   9     M7     285.648  287.184
+north  evt3_valid      input   1     M7     287.376  287.376
+south  scan_in         input   49    M7     5.136    221.328
+south  scan_en         input   1     M7     49.104   49.104
+south  test_mode       input   1     M7     49.296   49.296
+south  scan_out        output  49    M7     49.488   220.944
 =====  ==============  ======  ====  =====  =======  =======
 
 Pins stand on a 0.192 um pitch. The event bits of a pipe run in order from
-west to east (delta[0] first, valid last), above the middle of column A for
-pipes 0 and 1 and of column B for pipes 2 and 3. On the south edge the
-inputs of the top's own chains (``scan_in[36]`` to ``scan_in[48]``) sit at
-5.136 to 7.440, and every other scan pin between 36.432 and 52.944, under
-the top's column.
+west to east (delta[0] first, valid last), over the middle of column A for
+pipes 0 and 1 and of column B for pipes 2 and 3. On the south edge each
+partition's scan pins sit nearest its own: pipes 0 and 1 under the west end
+of column A, pipes 2 and 3 beside the column channel under column B (up to
+221.3), and the top's own chains and the two enables under the top's
+column.
 The inputs that the slave never reads (``ahb_htrans[0]``, ``ahb_hprot`` and
 ``ahb_hburst``) were left by the pin placer near the north-west corner. They
 may be tied or connected as the bus requires.
@@ -110,40 +112,40 @@ registers hang on a branch balanced to the partitions' internal insertion.
 
 The insertion below is measured from the ``core_clk`` pin to every register
 of the slice, across both levels, by the flat clock check (``make
-own-clock-SS`` and ``own-clock-FF``, ``scripts/clock_flat.tcl``) on the
-sign-off netlists and extracted parasitics of the last full pass. A
-register's insertion is the middle of its early and late arrival. The TT
-figure is sign-off's mean for the top's registers, since the flat check runs
-at SS and FF only.
+own-clock-SS`` and ``own-clock-FF``, ``scripts/clock_flat.tcl``) on
+trial11's sign-off netlists and extracted parasitics. A register's
+insertion is the middle of its early and late arrival. The TT figure is
+sign-off's mean at the top's port registers, since the flat check runs at SS
+and FF only.
 
 =================================  ==============  ==============  =====
 Insertion (ps)                     SS              FF              TT
 =================================  ==============  ==============  =====
-Top's registers, mean              474.6           308.1           369.1
-Top's registers, range             461.1 to 491.9  298.3 to 320.4  \-
-Registers of pipe 0, mean          508.0           334.3           \-
-Registers of pipe 1, mean          509.2           335.4           \-
-Registers of pipe 2, mean          485.0           316.3           \-
-Registers of pipe 3, mean          484.7           316.0           \-
-Every register of the slice        440.8 to 572.8  286.8 to 389.3  \-
-SRAM clock pins                    424.0 to 534.4  279.7 to 372.5  \-
-Spread of the partitions' means    24.5            19.4            \-
-Spread of all five means           34.6            27.4            \-
+Top's registers, mean              441.5           277.7           337.3
+Top's registers, range             418.5 to 493.1  261.1 to 306.2  \-
+Registers of pipe 0, mean          471.4           300.1           \-
+Registers of pipe 1, mean          473.1           301.7           \-
+Registers of pipe 2, mean          460.6           292.1           \-
+Registers of pipe 3, mean          460.3           291.9           \-
+Every register of the slice        418.5 to 500.9  261.1 to 318.3  \-
+SRAM clock pins                    379.9 to 456.1  241.1 to 303.6  \-
+Spread of the partitions' means    12.8            9.8             \-
+Spread of all five means           31.6            24.0            \-
 =================================  ==============  ==============  =====
 
 The specification allows 595 ps of insertion, to balance with the buffer
 managers, and 100 ps of skew across the partitions. The latest register
-(572.8 ps at SS, in pipe 1) leaves 22 ps.
+(500.9 ps at SS, in pipe 1) leaves 94 ps.
 
 The buffer managers balance against the top's mean. Every port budget in the
 constraints counts from the register of the top that is nearest its clock's
-mean arrival, so a buffer manager whose launching registers see 474.6 ps at
-SS (308.1 ps at FF) gets exactly the 360 ps of the event budget. The events
+mean arrival, so a buffer manager whose launching registers see 441.5 ps at
+SS (277.7 ps at FF) gets exactly the 360 ps of the event budget. The events
 are captured in the partitions' port registers, which follow their
-partition's mean (within 52.4 ps in run r5), and the partitions' means are
-10 to 35 ps later than the top's at SS. ``hclk`` reaches
-the top's registers at a mean of 138.0 ps at SS, 100.9 ps at TT and 80.0 ps
-at FF (sign-off's figures), and the AHB budgets count from there.
+partition's mean (within 29.6 ps in run r10b), and the partitions' means
+are 19 to 32 ps later than the top's at SS. ``hclk`` reaches the top's port
+registers at a mean of 136.9 ps at SS, 100.1 ps at TT and 79.3 ps at FF
+(sign-off's figures), and the AHB budgets count from there.
 
 Port budgets
 ------------
@@ -173,19 +175,14 @@ hold relation, since it is asserted asynchronously. The paths from
 ``hresetn`` into the core domain are bounded to 1,909 ps, and the crossing
 between the clocks to one core period each way.
 
-The event ports have no buffer in the slice, because they lie over the
-partitions, where the top has no rows. Each net runs on M7 straight to the
-partition's event pin. In the SS extraction of the last full pass these
-nets hold 0.2 to 0.4 fF for pipes 0 and 2 and 10.7 to 19.7 fF for pipes 1
-and 3, which reach their partitions over pipes 0 and 2, and the partition's
-pin adds its own capacitance. All other inputs and outputs are buffered by
-the top.
+Each event port drives one BUFx2 in the event strip over its partition, and
+the buffer drives the partition's event pin below it. The events of pipes 1
+and 3 cross pipes 0 and 2 on M7. All other inputs and outputs are buffered
+by the top as well.
 
-The second full run of the top meets these budgets except at four scan
-outputs of pipe 3's chains (worst ``scan_out[27]``, -113.2 ps at SS), whose
-partition drives about 160 um of top wire from a buffer sized for 4 fF, and
-in hold at three scan inputs into the burst FIFOs (worst ``scan_in[44]``,
--19.4 ps at SS).
+trial11 meets every budget in both modes at SS and FF in sign-off's run
+(worst setup +4.9 ps, worst hold +2.9 ps), and flat timing across both
+levels agrees (setup +4.9 ps at SS, hold +2.9 ps at FF).
 
 Resets
 ------
@@ -231,12 +228,13 @@ held low in functional operation.
 Supplies and power grid
 -----------------------
 
-The slice's supply pins are its M9 straps, 1.6 um wide and running the full
-height of the die (y = 1.071 to 177.669). VSS has 45 straps at x = 3.08 +
-8n and VDD 44 at x = 6.28 + 8n, so the two nets alternate 3.2 and 4.8 um
-apart. With M8 they form a mesh over the whole die, which M5 to M7 in the
-top's column carry down to the rails, and which M7 ties to the partitions'
-M6 supply pins.
+The slice's supply pins are its M9 straps, 1.7 um wide and running the full
+height of the die (y = 1.071 to 177.129). VSS has 66 straps at x = 1.2 +
+5.4n and VDD 66 at x = 3.9 + 5.4n (left edges), so the two nets alternate
+every 2.7 um. With M8 they form a mesh over the whole die, which M5 to M7
+in the top's column carry down to the rails. Over each partition a pair of
+M7 straps of each net, at the partition's 10.8 um pitch, ties the mesh to
+the partition's M6 supply pins through via arrays at every crossing.
 
 Sign-off takes the supply bumps as its power sources from
 ``signoff/qtm_slice.bumps.toml``, which ``scripts/bump_sources.tcl`` writes
@@ -245,28 +243,22 @@ VSS grid is shifted half a pitch along x, so the two rails alternate along
 each row:
 
 - VDD: 50 bumps, at x = 17.5 + 35i (i = 0 to 9) and y = 17.5 + 35j (j = 0 to 4)
-- VSS: 45 bumps, at x = 35 + 35i (i = 0 to 8) and the same y
+- VSS: 50 bumps, at x = 35 + 35i (i = 0 to 9) and the same y
 
 Each bump is a 16 um pad, given to the analysis as points every 2 um along
-each M9 strap of its net under the pad (880 points on VDD, 800 on VSS). The
-bump file was written at d83025a, and ``scripts/pin_map.tcl`` finds every
-one of its points on a strap of its net in the final database. It must be
-written again whenever the die changes, and a chip team that places bumps
-differently should rerun the IR analysis with its own sources.
+each M9 strap of its net under the pad (1,400 points on VDD, 1,200 on VSS).
+``scripts/pin_map.tcl`` finds every one of its points on a strap of its net
+in trial11's database. The file must be written again whenever the die
+changes, and a chip team that places bumps differently should rerun the IR
+analysis with its own sources.
 
 The static drop is limited to 2.5% per rail, shared between the levels
-because their drops add, with 0.4% inside a partition and 2.1% at the top. In
-the last full pass neither level meets this. The partition dropped 0.459%
-(run r5), and the top 7.45% on VSS and 6.90% on VDD (second full run), worst
-at the partitions. The sum of the two is 7.905% on VSS and 7.345% on VDD
-(``make own-ir-sum``). Those runs counted the specification's macro power
-(2.5 mW per register file, 1.8 mW per single-port macro) on top of each
-macro's Liberty power, 93.6 mW per partition and 428.1 mW for the slice on
-the workload. Sign-off now counts the Liberty power alone (Karun-QTM plan,
-section Power), which takes 122 mW of added figures out of the slice's
-total. Neither level has been run again with that rule or with the new
-split, and the top's figure at the partitions is not reliable while the
-top's M6 straps touch partition nets (see Known limits).
+because their drops add, with 0.4% inside a partition and 2.1% at the top.
+Sign-off counts each macro's Liberty power (Karun-QTM plan, section Power).
+The partition drops 0.316% on VDD and 0.325% on VSS (run r10b), and the
+top 1.29% on VDD and 1.74% on VSS in trial11, worst at pipes 3 and 1. The sum is 1.61% on VDD and 2.07% on VSS
+(``make own-ir-sum``). The slice draws 305.8 mW on the workload in
+trial11's run, 66.4 mW of it in each partition.
 
 Scan
 ----
@@ -282,12 +274,13 @@ of the slice in pipe k, with ``u_pipek/`` before its flop names.
 Chains     Clock     Flops per chain  Scan flops
 =========  ========  ===============  ==============================
 0 to 35    core_clk  354              Nine chains in each partition
-36 to 47   core_clk  367 or 368       The top's core logic
+36 to 47   core_clk  370 or 371       The top's core logic
 48         hclk      121              The AHB front end
 =========  ========  ===============  ==============================
 
-In the last full pass the slice holds 17,274 scan flops, and the longest
-chain is 368 against the specification's 400. The shift mode holds ``scan_en`` and ``test_mode`` at 1
+In trial11 the slice holds 17,306 scan flops, and the longest chain is 371
+against the specification's 400. The shift mode holds ``scan_en`` and
+``test_mode`` at 1
 and runs both clocks at 10 ns, chain 48 on ``hclk`` and the rest on
 ``core_clk``, shifting on the rising edge. ``test_mode`` opens every clock
 gate and bypasses the core reset synchroniser. The ASAP7 scan flop has only
@@ -295,8 +288,7 @@ an inverted output, and each flop's SI takes the QN of the flop before it,
 so the bits of a chain alternate in polarity. The tester reads the value of
 each flop from its position in the chain. The shift simulation (``make
 own-scan-qtm_slice``) shifts a pattern through all 49 chains of the final
-netlists of the last full pass and passes. Only the functional and shift
-modes are constrained.
+netlists. Only the functional and shift modes are constrained.
 
 Hand-off views
 --------------
@@ -328,8 +320,12 @@ input would be counted into every arc. The kit has one set of extraction
 rules, so the three SPEF files are copies of one extraction. The flow refuses
 a netlist that holds the withdrawn 256x64 macro.
 
-The views have not yet been written for the databases of the last full pass,
-and nothing above about them has been checked on a finished set.
+The views were written from trial11 and r10b. Read back with its netlist
+and SPEF, the top's SS view agrees with flat timing within 1.4 ps on six of
+eleven named paths, reads ``evt1_valid`` 20.4 ps optimistic and four
+outputs 5.4 to 14.9 ps pessimistic (``runs/handoff_views.rst``). A chip
+team should time the event inputs with the flat netlists until this is
+mended.
 
 Known limits
 ------------
@@ -339,27 +335,11 @@ Known limits
   the slice's timing views that passes one, is an estimate.
 - The kit ships no layout for its fakeram and fakeregfile macros, so the
   54 macros are empty cells in the GDS.
-- The top was laid out against the partition's abstract from its clock tree
-  stage, whose obstructions differ from the routed abstract's in the lowest
-  0.053 um.
-- The top's M6 core-grid straps cross the partitions and touch their own
-  M6 wiring. Traced through the partitions, they tie 177 partition nets to
-  VDD in each of pipes 0 and 2 (the partition's ``core_clk`` among them)
-  and 351 nets to VDD or VSS in each of pipes 1 and 3. Sign-off reports this
-  as one LVS short (VDD, VSS and two clock branches) and as 117 DRC markers
-  on M6, but the layout of the last full pass cannot be used until the
-  straps stop at the outlines. The diagnosis is in the run record
-  ``runs/slice_boundary.rst``, and no fixed layout has been built.
-- The second full run of the top is also open on its own timing (setup
-  -6.9 ps on one epoch counter path, hold -19.4 ps on three scan shift paths
-  into the burst FIFOs), on electrical rules (slew up to 0.80 ns at
-  repeaters over the partitions) and on routing (5 spacing violations at the
-  west edges of pipes 0 and 1). Flat timing across both levels reads
-  -91.3 ps of setup at SS on ``scan_out[27]`` and -3.5 ps of hold, and
-  passes at FF.
-- The partition is open on its port-register skew (52.4 ps against 45.5),
-  clock-pin slew (88.6 ps at TT against 60) and the clock gates'
-  test-enable slew (0.374 ns against 0.32), in run r5.
-- The drop and power figures above were counted with the old macro rule and
-  against the old split (0.5% and 2.0%), as described under Supplies and
-  power grid.
+- trial11 has 6 M6 shorts where three column channel nets come down from M7
+  just inside pipe 2's west outline. The next build closes M7 along the
+  partitions' west and east edges (``runs/slice_trial11.rst``).
+- trial11 was built against r10b, which was built in steps. The partition
+  built by make in one go (r11) misses one slew at sign-off
+  (``runs/pipe_r11.rst``).
+- The top's timing views differ from flat timing as described under
+  Hand-off views.

@@ -83,6 +83,42 @@ if {$electrical} {
   set test_pins [get_ports {scan_en test_mode}]
   unset_case_analysis $test_pins
   repair_design -slew_margin 10 -cap_margin 10
+
+  # Slews that the repair does not see
+  # repair_design judges a net by its own wire estimate, and r11's left
+  # _15941_/A2 at 0.39 ns on the extracted wires, where the router had
+  # taken 178 um of M2 and M3 between two cells 24 um apart. Each load
+  # still over gets a buffer halfway from its driver, so that the reroute
+  # starts from two short global routes.
+  set slew_report $build_dir/5_3_eco_slews.rpt
+  report_check_types -max_slew -violators > $slew_report
+  set report [open $slew_report]
+  set loads {}
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]
+        && [get_property [get_pins $name] direction] eq "input"} {
+      lappend loads $name
+    }
+  }
+  close $report
+  set index 0
+  foreach name [lsort -unique $loads] {
+    set load [get_pins $name]
+    set net [get_nets -of_objects $load]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts "eco: $name has no single driving cell pin and keeps its slew"
+      continue
+    }
+    set load_box [[sta::sta_to_db_pin $load] getBBox]
+    set driver_box [[sta::sta_to_db_pin $driver] getBBox]
+    set x [microns [expr {([$load_box xMin] + [$driver_box xMin]) / 2}]]
+    set y [microns [expr {([$load_box yMin] + [$driver_box yMin]) / 2}]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $load -location [list $x $y] \
+      -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    puts "eco: buffer for $name at ([format %.1f $x], [format %.1f $y]) um"
+    incr index
+  }
   set_case_analysis 0 $test_pins
   puts "eco: [electrical_misses] slew and capacitance misses after the repair"
 }

@@ -116,6 +116,34 @@ a level folder without ``6_final.odb``                     stops, the database i
 a level folder without ``6_final.spef``                    make has no rule for the manifest
 =========================================================  ==========================================================
 
+Comparison on trial11
+---------------------
+
+``make views`` and the same comparison were run again on the top's trial11
+(``slice_trial11``) and r10b's partition, in trial11's own work tree at
+59bc628, with the default folders of that tree:
+
+=================================================================  ======  ======  ==========
+Path                                                               Flat    View    Difference
+=================================================================  ======  ======  ==========
+``ahb_haddr[4]`` to the address clock gate's enable                493.9   494.2   +0.3
+``ahb_hwdata[17]`` to ``u_ahb.held_write_data[17]``                787.5   787.3   -0.2
+``evt1_valid`` to ``u_pipe1/u_update.s0_valid``                    121.7   142.1   +20.4
+``evt2_queue[3]`` to ``u_pipe2/u_update.u_read_address[1]``        235.7   237.1   +1.4
+``tmr_time[5]`` to ``u_epoch.time_sample[5]``                      133.5   134.3   +0.9
+``scan_in[40]`` to ``g_lane[2].u_lane.stamp[61]`` (SI)             369.6   370.3   +0.7
+``scan_in[48]`` to ``u_ahb.held_write_data[28]`` (SI)              1222.5  1223.4  +0.9
+``u_burst_log.g_fifo[3]...entry[46]`` to ``scan_out[40]``          418.8   411.1   -7.7
+``u_pipe3/u_control.debug_queue[8]`` to ``scan_out[31]``           404.1   389.3   -14.9
+``u_burst_log.irq_burst`` to ``irq_burst``                         353.5   346.7   -6.8
+``u_ahb.ahb_hrdata[9]`` to ``ahb_hrdata[9]``                       815.5   810.1   -5.4
+=================================================================  ======  ======  ==========
+
+The event port now has its buffer in the event strip, and ``evt1_valid``
+reads 20.4 ps optimistic (37.6 ps before). The outputs still read 5.4 to
+14.9 ps pessimistic. The comparison fails on the same five paths, and
+neither error was traced further.
+
 Withdrawn memory in the layouts
 -------------------------------
 

@@ -1,5 +1,5 @@
 Top trial builds trial11 and trial12: boundary shorts and channel slews
-======================================================================
+=======================================================================
 
 trial10 left the top with three faults (``slice_trial10``): shorts where
 column channel nets reached M6 in and beside the east partitions' west

@@ -1,0 +1,55 @@
+Partition r11: the first build of qtm_pipe by make in one go
+=============================================================
+
+r10b, the partition that sign-off passes, was built in steps: tree and
+route at 551e15a, then its ECO and finish run again at cc3ce6c with make's
+recipe commands (``pipe_r10``). r11 is ``make pipe`` at 760f569 from an empty
+build folder, in a work tree of its own at 8 threads, to see whether the
+committed flow gives the same result without a hand in it.
+
+============  ========  ===================================================
+Stage         Time      Result
+============  ========  ===================================================
+synthesis     21 s      15,660 cells, as r10
+place         229 s
+cts           157 s
+route         4,164 s   global route after repair: setup met, hold +5.0 ps
+eco           4,063 s   extracted: setup +0.2 ps, hold +2.9 ps, 3 slew
+                        misses; repair left 1; 8 nets changed and every
+                        wire rerouted
+finish        165 s
+============  ========  ===================================================
+
+Its sign-off run (not recorded):
+
+================  ==========  =======================================
+Item              r10b        r11
+================  ==========  =======================================
+verdict           PASS        FAIL, electrical only
+setup at SS       +6.3 ps     +7.3 ps
+hold              +5.0 ps     +2.1 ps
+slew at SS        0.32 met    1 pin over, ``_15941_/A2`` 0.397 ns
+VDD, VSS drop     0.325%      0.316%, 0.325%
+port skew at SS   29.6 ps     29.0 ps
+power             66.4 mW     66.4 mW
+record            \-          within 2% of r10b's figures
+================  ==========  =======================================
+
+Cause
+-----
+
+``_15941_/A2`` is the only load of net ``_02578_``, driven by ``_15940_``
+(OA21x2) 24 um away at the partition's south-west. The routed net takes
+72 um of M2, 90 um of M3, 11 um of M4 and 108 vias, 178 um in all. A
+session on r11's routed database with its SPEF read 0.391 ns at this pin
+before the ECO, with two more loads over (shadow data flops of banks 0
+and 2 at 0.346 and 0.353 ns). The ECO's ``repair_design`` mended those two
+and left ``_15941_/A2``: the resizer judges a net by its own wire estimate,
+which does not see the router's detour. The ECO then rerouted every wire
+from the kept global routes, and the detour came back.
+
+So the step that r10b's ECO got past by the luck of its route fails in a
+clean build. The ECO now reads the slews on the extracted wires after the
+repair, and each load still over gets a BUFx4 halfway between it and its
+driver (``insert_buffer``), so that the reroute starts from two short
+global routes.

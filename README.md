@@ -14,26 +14,36 @@ Tcl flow under make.
 
 ![qtm_slice after routing](runs/qtm_slice_final.png)
 
-The top `qtm_slice` after detailed routing and fill at 82d1702, with its four
+The top `qtm_slice` after detailed routing and fill in trial11, with its four
 partitions (above). The routed partition is in `runs/qtm_pipe_final.png`.
 
 The partition `qtm_pipe` is signed off: its sign-off run on run r10b reads
-SIGNOFF PASS and is recorded (`runs/pipe_r10.rst`). The top `qtm_slice` is
-not. Its new floorplan, pin plan, repeater rows, event strip, power grid and
-boundary went through routing in a trial build (trial10, made against the
-previous partition, r9), whose partial sign-off run meets setup and hold at
-every corner, the IR budget (1.04% against 2.1%), the port buffers and the
-abstract check, and leaves 21 router violations at two places, one LVS short
-and two DRC markers at one of them, and 48 slews over the limit
-(`runs/slice_trial10.rst`). The top has not yet been built against r10,
-and `make signoff` has not yet been run end to end in one go.
+SIGNOFF PASS and is recorded (`runs/pipe_r10.rst`). r10b was built in steps.
+The first build of the partition by `make pipe` in one go (r11, at
+760f569) fails sign-off on one slew, 0.397 ns at `_15941_/A2`, where the
+router detoured a 24 um net over 178 um and the ECO's repair did not see
+it (`runs/pipe_r11.rst`). The ECO now buffers such loads; see below for
+its test.
+
+The top `qtm_slice` is not signed off. Its latest full sign-off run is on
+trial11 (53a7cd1, built against r10b's partition, `runs/slice_trial11.rst`):
+every check passes but routing, which has 6 M6 shorts where three column
+channel nets come down from M7 just inside pipe 2's west outline, and the
+record, which waits for a passing run. Setup (+4.9 ps), hold (+2.9 ps),
+every slew, IR drop, DRC, LVS, the levels check and the project's flat
+timing, flat clock and IR-sum checks pass there. trial12 (1de940c) closes
+M7 along the partitions' west and east edges and its detailed route ended
+with no violation, but its extracted wires need the ECO (53 slew and
+capacitance misses, most on the scan enable's branches in lane 1, and hold
+at -23.7 ps), whose reroute was still running when these figures were
+written. `make signoff` has not yet been
+run end to end in one go.
 
 The partition's figures come from r10b: built by `make pipe` with its tree
 and route stages at 551e15a, then its ECO and finish stages run again at
-cc3ce6c on the same routed database (the commands of make's recipes), and its
-sign-off run. The top's routed figures come from trial10 (1ac7b90, route and
-later stages at 8b69711 and f0f0b30); the rest of the top's figures, and the
-flat ones, still come from the second full pass at 82d1702.
+cc3ce6c on the same routed database (the commands of make's recipes), and
+its sign-off run. The top's figures come from trial11's sign-off run and the
+project's own checks on it.
 
 Closed:
 - the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the
@@ -58,25 +68,32 @@ Closed:
 - the epoch counter's setup miss at the top: `epoch_number + 1` is held in a
   register (RTL change with its reason in `runs/slice_epoch.rst`), +201.7 ps
   at global route in trial10
+- at the top, in trial11's sign-off run: setup +4.9 ps and hold +2.9 ps in
+  both modes, every slew under 0.32 ns (48 pins over in trial10, fixed by a
+  third repeater on each row channel link), IR drop 1.29% and 1.74% against
+  2.1%, the IR sum 1.61% and 2.07% against 2.5%, LVS, DRC, the levels check,
+  flat timing at SS and FF in both modes, flat insertion 418.5 to 500.9 ps
+  at SS and 31.6 ps between the levels' means (`runs/slice_trial11.rst`)
 - the hand-off views of both levels (`make views`, `runs/handoff_views.rst`)
   and the withdrawn-memory step of `make signoff` with its failing case
 - CI (`make check`, which ends with `check: 5 passed, 0 failed`)
 
 Open (each in `signoff/pending` with its figure, or below):
-- the top against r10: not yet built; trial10 is the top's latest routed
-  build. There: 18 M6 shorts of column channel branch nets against the
-  obstructions at the east partitions' west outline (x = 211.4 um), one
-  M5 short to VDD at pipe 2's north edge (also the LVS short and the two
-  DRC bend markers), and 48 pins over 0.32 ns, worst 0.442 ns at a channel
-  entry buffer 140 um from its driver
-- the ECO's reroute: both levels now route every wire again from the global
-  routes after an ECO change (62 minutes for the partition at 8 threads,
-  about 3 hours expected at the top); routing only the changed nets with the
-  other wires held was tried and did not converge (`runs/pipe_r10.rst`)
-- the top's record, the levels check and the flat and IR-sum checks, which
-  wait for the top's build against r10
+- the top's sign-off: trial11 has 6 M6 shorts at pipe 2's west outline;
+  trial12 routes without a violation but had not finished its ECO
+- the partition built by make in one go (r11) fails on one slew; the ECO's
+  new buffering of such loads was tested on r11's routed database
+  (`runs/pipe_r11.rst`) and has not yet run in a full build
+- the ECO's reroute: after an ECO change both levels route every wire again
+  from the global routes (62 to 68 minutes for the partition at 6 to 8
+  threads); routing only the changed nets with the other wires held did not
+  converge (`runs/pipe_r10.rst`). A threshold swap no longer counts as a
+  change, since the kit's flavours of a cell share their layout
+- `make signoff` from an empty build folder in one go, and the record of the
+  top, which wait for the above
 - the top's Liberty view reads 5 of 11 compared paths more than 5 ps from
-  flat timing (`runs/handoff_views.rst`)
+  flat timing, `evt1_valid` 20.4 ps optimistic and four outputs 5.4 to
+  14.9 ps pessimistic in trial11 (`runs/handoff_views.rst`)
 - the partition's snapshot monitor runs in the partition's own bench, which
   sign-off runs only for coverage and mutants, since the slice bench may not
   reach inside the design
@@ -85,36 +102,35 @@ Open (each in `signoff/pending` with its figure, or below):
 
 Partition figures come from the sign-off run of r10b (tree and route stages
 at 551e15a, ECO and finish at cc3ce6c, `runs/pipe_r10.rst`), which reads
-SIGNOFF PASS. Top figures marked trial10 come from the partial sign-off run of
-the top's trial build (`runs/slice_trial10.rst`), made against the partition
-of r9; the other top figures come from the second full sign-off run of the top
-built at 82d1702 (configuration of c4421f1), and flat figures from the
-project's own scripts on the netlists and parasitics of that run and of the
-partition's run r5. Paths through the macros rest on their typical-only
+SIGNOFF PASS. Top figures come from the full sign-off run of the top's
+trial11 (53a7cd1, ECO and finish at 59bc628, `runs/slice_trial11.rst`),
+built against r10b's partition, and flat figures from the project's own
+scripts on the netlists and parasitics of that run and of r10b's. trial11
+is not signed off. Paths through the macros rest on their typical-only
 views with a 10% derate and are estimates.
 
 | target | limit | qtm_pipe | qtm_slice | source |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps | met, +6.3 ps (estimate through the macros) | met in trial10, +4.0 ps; flat -91.3 ps (82d1702) | sign-off slack; `make own-flat-func-SS` |
-| hold at SS and FF | 0 | met, +5.0 ps | met in trial10, +2.9 ps; flat -3.5 ps (82d1702) | sign-off slack; flat timing |
+| core clock at SS, 0.63 V, 100 C | 909 ps | met, +6.3 ps (estimate through the macros) | met, +4.9 ps; flat +4.9 ps | sign-off slack; `make own-flat-func-SS` |
+| hold at SS and FF | 0 | met, +5.0 ps | met, +2.9 ps; flat +2.9 ps | sign-off slack; flat timing |
 | event, timer, AHB and interrupt budgets | 360, 500, 1,000, 410 ps | sdc check passes | sdc check passes | sign-off sdc |
-| core insertion | at most 595 ps | 275.6 ps mean at the port registers at SS | 440.8 to 572.8 ps flat at SS (82d1702) | sign-off clocks; `make own-clock-SS` |
-| skew across partitions | at most 100 ps | \- | 34.6 ps between the levels' means (82d1702) | `make own-clock-SS` |
-| port-register skew | 5% of the period | met, 29.6 ps at SS | met in trial10 | sign-off clocks |
-| clock-pin slew at TT | 60 ps | met, 27.3 ps | met in trial10 | sign-off clocks |
-| SLVT share | at most 32% | 2.9% (second full pass) | 0.5% (82d1702) | floorplan check on the final layouts |
-| starting utilisation | 53% | 52.98% | 52.49% | floorplan check |
-| plain channels | at most 12 um | \- | 11.84 and 11.88 um | floorplan check |
-| static IR drop | 0.4% + 2.1% per rail | met, 0.325% on VSS | met in trial10, 1.04% on VDD and 1.03% on VSS; the sum not yet run | sign-off ir; `make own-ir-sum` |
-| routing | no overflow, no violation | 0 and 0 | 0 and 21 in trial10 | route, sign-off routing |
-| DRC, LVS | stock classes only | pass (LVS by metal trace) | trial10: 2 M5.AUX.3 markers and one LVS short, VDD to a signal, both at (282.4, 176.3) um | sign-off drc, lvs |
-| cells | plan 18,000 and 22,213 | 15,660 at synthesis, 13,776 in sign-off's count (buffers and ties aside) | 22,298 at synthesis (1ac7b90) | sign-off size, synthesis |
+| core insertion | at most 595 ps | 275.6 ps mean at the port registers at SS | 418.5 to 500.9 ps flat at SS | sign-off clocks; `make own-clock-SS` |
+| skew across partitions | at most 100 ps | \- | 31.6 ps between the levels' means | `make own-clock-SS` |
+| port-register skew | 5% of the period | met, 29.6 ps at SS | met | sign-off clocks |
+| clock-pin slew at TT | 60 ps | met, 27.3 ps | met | sign-off clocks |
+| SLVT share | at most 32% | 2.9% (second full pass) | 0.5% | floorplan check on the final layouts |
+| starting utilisation | 53% | 52.98% | 52.98% | floorplan check |
+| plain channels | at most 12 um | \- | 11.88 and 11.89 um | floorplan check |
+| static IR drop | 0.4% + 2.1% per rail | met, 0.325% on VSS | met, 1.29% on VDD and 1.74% on VSS; sum 1.61% and 2.07% against 2.5% | sign-off ir; `make own-ir-sum` |
+| routing | no overflow, no violation | 0 and 0 | 0 and 6 (M6 shorts at pipe 2's west outline) | route, sign-off routing |
+| DRC, LVS | stock classes only | pass (LVS by metal trace) | pass (LVS by metal trace) | sign-off drc, lvs |
+| cells | plan 18,000 and 22,213 | 15,660 at synthesis, 13,776 in sign-off's count (buffers and ties aside) | 22,288 at synthesis | sign-off size, synthesis |
 | macros | 12 and 6, no 256x64 | 12 | 6 + 4 partitions | memory check, floorplan check |
 | events per cycle | at least 4.0 | | 4.000 | bench, `test=workload` |
 | sweep | at most 1,024 cycles | | 546 worst | bench, all runs |
 | event-to-write latency | at most 6 cycles | | 6 | bench |
 | flip latency | at most 4 cycles | | 2 | bench |
-| power on the workload | | 66.4 mW | 428.1 mW for the slice, the four partitions included (82d1702) | sign-off power |
+| power on the workload | | 66.4 mW | 305.8 mW for the slice, the four partitions included | sign-off power |
 
 ## Using the repository
 
