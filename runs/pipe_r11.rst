@@ -53,3 +53,34 @@ clean build. The ECO now reads the slews on the extracted wires after the
 repair, and each load still over gets a BUFx4 halfway between it and its
 driver (``insert_buffer``), so that the reroute starts from two short
 global routes.
+
+ECO test on r11 (r11eco)
+------------------------
+
+The new ECO ran on a copy of r11's routed database (flow of 3192771 less
+its records, 6 threads), and the finish stage after it. Its log:
+
+::
+
+  eco: 3 slew and capacitance misses on extracted wires
+  eco: buffer for _15941_/A2 at (65.2, 9.1) um
+  eco: 0 slew and capacitance misses after the repair
+  eco: 10 nets changed
+
+The reroute of every wire ended with no violation after 24 rounds, in
+63 minutes. A sign-off run of electrical, slack, routing, DRC and LVS only
+(partial, not recorded) on the result:
+
+================  ==============================  ==============================
+Item              r11                             r11eco
+================  ==============================  ==============================
+slew at SS        ``_15941_/A2`` 0.397 ns         0 pins over, worst
+                                                  ``_16253_/A2`` 0.303 ns
+setup at SS       +7.3 ps                         +6.8 ps
+hold              +2.1 ps                         +1.7 ps (FF)
+routing, DRC      pass                            pass
+LVS               pass                            pass
+================  ==============================  ==============================
+
+The other checks were not run on r11eco, and no full build of the partition
+with this ECO has run yet.

@@ -22,8 +22,10 @@ SIGNOFF PASS and is recorded (`runs/pipe_r10.rst`). r10b was built in steps.
 The first build of the partition by `make pipe` in one go (r11, at
 760f569) fails sign-off on one slew, 0.397 ns at `_15941_/A2`, where the
 router detoured a 24 um net over 178 um and the ECO's repair did not see
-it (`runs/pipe_r11.rst`). The ECO now buffers such loads; see below for
-its test.
+it (`runs/pipe_r11.rst`). The ECO now buffers such loads. Run again on
+r11's routed database, it leaves no slew over the limit, and setup
+(+6.8 ps), hold (+1.7 ps), routing, DRC and LVS pass in a partial sign-off
+run; no full build has used it yet.
 
 The top `qtm_slice` is not signed off. Its latest full sign-off run is on
 trial11 (53a7cd1, built against r10b's partition, `runs/slice_trial11.rst`):
@@ -82,8 +84,8 @@ Open (each in `signoff/pending` with its figure, or below):
 - the top's sign-off: trial11 has 6 M6 shorts at pipe 2's west outline;
   trial12 routes without a violation but had not finished its ECO
 - the partition built by make in one go (r11) fails on one slew; the ECO's
-  new buffering of such loads was tested on r11's routed database
-  (`runs/pipe_r11.rst`) and has not yet run in a full build
+  new buffering of such loads passes on r11's routed database in a partial
+  sign-off run (`runs/pipe_r11.rst`) and has not yet run in a full build
 - the ECO's reroute: after an ECO change both levels route every wire again
   from the global routes (62 to 68 minutes for the partition at 6 to 8
   threads); routing only the changed nets with the other wires held did not
