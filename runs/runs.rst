@@ -76,6 +76,11 @@ qtm_slice   53a7cd1    cts     met         0           +7.7       \-        \-  
 qtm_slice   53a7cd1    route   -20.8       -135.1      +1.8       0         6      \-        slice_trial11
 qtm_slice   59bc628    eco     +4.9        \-          +2.9       0         6      \-        slice_trial11
 qtm_slice   59bc628    final   +4.9        0           +2.9       0         6      \-        slice_trial11
+qtm_pipe    3192771*   eco     +0.2        \-          +2.9       0         0      \-        pipe_r11
+qtm_pipe    3192771*   final   +6.8        0           +1.7       0         0      \-        pipe_r11
+qtm_slice   1de940c    cts     met         0           +7.7       \-        \-     \-        slice_trial11
+qtm_slice   1de940c    route   -13.7       -105.2      +2.1       0         0      \-        slice_trial11
+qtm_slice   1de940c    eco     +9.6        \-          -23.7      0         \-     \-        slice_trial11
 ==========  =========  ======  ==========  ==========  =========  ========  =====  ========  =========================
 
 Hold, read at the same points (worst of SS and FF): the partition -5.3 ps
@@ -129,3 +134,9 @@ sign-off run (FAIL, one slew). The top's trial11 rows (``slice_trial11``)
 were built by make against r10b's partition; its work tree moved to
 59bc628 during the route, which changed only the ECO script. Its final row
 is its full sign-off run, and its DRC column the router's 6 shorts.
+
+The rows marked 3192771* are r11's routed database run again through the
+ECO of 3192771 and finish (``pipe_r11``, ECO test); the final row is a
+partial sign-off run. The rows of 1de940c are trial12, from the grid stage
+with make's recipe commands; its eco row is extracted timing before the
+ECO's repair, whose reroute was still running when this table was written.
