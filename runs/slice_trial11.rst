@@ -108,3 +108,32 @@ north and south to the event pins, away from these edges.
 trial12 was run from the grid stage with make's recipe commands
 (``run_stages.sh`` in its folder), since make in that tree also began to
 rebuild the partition, whose stamps predate this commit's scripts.
+
+trial12
+-------
+
+============  ===========  =========================================================
+Stage         Time         Result
+============  ===========  =========================================================
+place         426 s        317 links, 951 channel buffers
+cts           430 s        setup met, hold +7.7 ps (estimated wires)
+route         5,346 s      global route: 0 overflow, setup -13.7 ps, hold +2.1 ps;
+                           detailed route: 6,627 violations after the first
+                           round, 7 after the fourth, 0 after the fifth
+eco           running      extracted: setup +9.6 ps, hold -23.7 ps, 53 slew and
+                           capacitance misses; the repair added 4 buffers on 2
+                           nets and 5 hold buffers, 16 nets changed, and every
+                           wire is being rerouted
+============  ===========  =========================================================
+
+The M6 shorts are gone, and the route took 89 minutes. The placement moved
+with the new M7 obstructions (28 stray buffers removed over the array
+against 42 in trial11), and the extracted wires no longer meet slew and
+hold as trial11's did. A session on the routed database with its SPEF and
+the test pins released, as the ECO counts them, read the slews: most of
+the 53 are SE pins of lane 1's registers at up to
+0.439 ns, fed by the scan enable's repeaters from the placement stage. The
+hold path was not read. The top's route stage repairs nothing on the global
+routes (its repair buffers landed over the partitions in an earlier run), so
+the top's slews and hold rest on the placement stage's estimates until the
+ECO.
