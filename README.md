@@ -38,8 +38,7 @@ M7 along the partitions' west and east edges and its detailed route ended
 with no violation, but its extracted wires need the ECO (53 slew and
 capacitance misses, most on the scan enable's branches in lane 1, and hold
 at -23.7 ps), whose reroute was still running when these figures were
-written. `make signoff` has not yet been
-run end to end in one go.
+written. `make signoff` has not yet been run end to end in one go.
 
 The partition's figures come from r10b: built by `make pipe` with its tree
 and route stages at 551e15a, then its ECO and finish stages run again at
@@ -62,7 +61,7 @@ Closed:
 - RTL freeze at 82d1702: later RTL changes need a reason from a report, a
   review or a failing test, recorded in `runs/`
 - scan: 9 chains per partition and 13 at the top, stitched by location; the
-  shift simulation passed all 49 chains of the last full pass
+  shift simulation passes all 49 chains of trial11 and r10b
 - the partition `qtm_pipe`: SIGNOFF PASS on r10b, recorded, with setup
   +6.3 ps and hold +5.0 ps, VSS drop 0.325% against 0.4%, every clock,
   electrical, DRC, LVS (by metal trace), equivalence, gate-level and mutant
