@@ -119,7 +119,7 @@ views with a 10% derate and are estimates.
 | skew across partitions | at most 100 ps | \- | 31.6 ps between the levels' means | `make own-clock-SS` |
 | port-register skew | 5% of the period | met, 29.6 ps at SS | met | sign-off clocks |
 | clock-pin slew at TT | 60 ps | met, 27.3 ps | met | sign-off clocks |
-| SLVT share | at most 32% | 2.9% (second full pass) | 0.5% | floorplan check on the final layouts |
+| SLVT share | at most 32% | 2.8% | 0.5% | floorplan check on the final layouts |
 | starting utilisation | 53% | 52.98% | 52.98% | floorplan check |
 | plain channels | at most 12 um | \- | 11.88 and 11.89 um | floorplan check |
 | static IR drop | 0.4% + 2.1% per rail | met, 0.325% on VSS | met, 1.29% on VDD and 1.74% on VSS; sum 1.61% and 2.07% against 2.5% | sign-off ir; `make own-ir-sum` |
