@@ -120,10 +120,12 @@ cts           430 s        setup met, hold +7.7 ps (estimated wires)
 route         5,346 s      global route: 0 overflow, setup -13.7 ps, hold +2.1 ps;
                            detailed route: 6,627 violations after the first
                            round, 7 after the fourth, 0 after the fifth
-eco           running      extracted: setup +9.6 ps, hold -23.7 ps, 53 slew and
+eco           4,641 s      extracted: setup +9.6 ps, hold -23.7 ps, 53 slew and
                            capacitance misses; the repair added 4 buffers on 2
-                           nets and 5 hold buffers, 16 nets changed, and every
-                           wire is being rerouted
+                           nets and 5 hold buffers, 16 nets changed; every wire
+                           rerouted, 6,617 violations after the first round,
+                           11 after the fourth, 0 after the fifth
+finish        56 s
 ============  ===========  =========================================================
 
 The M6 shorts are gone, and the route took 89 minutes. The placement moved
@@ -137,3 +139,11 @@ hold path was not read. The top's route stage repairs nothing on the global
 routes (its repair buffers landed over the partitions in an earlier run), so
 the top's slews and hold rest on the placement stage's estimates until the
 ECO.
+
+A partial sign-off run of trial12's final database (``--only
+electrical,slack,routing``, not recorded) passes all three: setup +7.1 ps,
+hold +3.3 ps, every slew under 0.32 ns (worst 0.269 ns) and no router
+violation. The top's full ECO reroute took 77 minutes at 6 threads. DRC,
+LVS, IR, the levels check, the bench checks and the project's own checks
+were not run on trial12 for the session's time. The top's next full
+sign-off run is on trial12 or a build of it by make.

@@ -35,10 +35,12 @@ record, which waits for a passing run. Setup (+4.9 ps), hold (+2.9 ps),
 every slew, IR drop, DRC, LVS, the levels check and the project's flat
 timing, flat clock and IR-sum checks pass there. trial12 (1de940c) closes
 M7 along the partitions' west and east edges and its detailed route ended
-with no violation, but its extracted wires need the ECO (53 slew and
+with no violation. Its extracted wires needed the ECO (53 slew and
 capacitance misses, most on the scan enable's branches in lane 1, and hold
-at -23.7 ps), whose reroute was still running when these figures were
-written. `make signoff` has not yet been run end to end in one go.
+at -23.7 ps), whose full reroute ended with no violation after 77 minutes.
+A partial sign-off run of trial12's final database passes electrical, slack
+(setup +7.1 ps, hold +3.3 ps) and routing; its other checks have not been
+run. `make signoff` has not yet been run end to end in one go.
 
 The partition's figures come from r10b: built by `make pipe` with its tree
 and route stages at 551e15a, then its ECO and finish stages run again at
@@ -81,7 +83,7 @@ Closed:
 
 Open (each in `signoff/pending` with its figure, or below):
 - the top's sign-off: trial11 has 6 M6 shorts at pipe 2's west outline;
-  trial12 routes without a violation but had not finished its ECO
+  trial12 passes electrical, slack and routing, and has not had a full run
 - the partition built by make in one go (r11) fails on one slew; the ECO's
   new buffering of such loads passes on r11's routed database in a partial
   sign-off run (`runs/pipe_r11.rst`) and has not yet run in a full build
