@@ -157,8 +157,12 @@ SIGNOFF_ITEMS := signoff-qtm_pipe signoff-qtm_slice withdrawn-qtm_pipe withdrawn
 signoff: pipe slice
 	$(call run_items,own,$(SIGNOFF_ITEMS))
 
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv, for the
+# run that the record check compares later runs with.
+SIGNOFF_FLAGS ?=
+
 own-signoff-%:
-	signoff run signoff/$*.toml
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)
 
 # The top's run reads the partition's power and verdict from the partition's
 # own run, which must come from the current partition.
@@ -167,7 +171,7 @@ own-signoff-qtm_slice:
 	  || { echo "the partition's sign-off run is missing or older than its final database"; exit 1; }
 	@! grep -q '"verdict": "PARTIAL"' build/signoff/qtm_pipe/report.json \
 	  || { echo "the partition's last sign-off run was partial"; exit 1; }
-	signoff run signoff/qtm_slice.toml
+	signoff run signoff/qtm_slice.toml $(SIGNOFF_FLAGS)
 
 own-scan-qtm_pipe:
 	scripts/scan_shift.sh qtm_pipe $(BUILD)/qtm_pipe/6_final.v $(BUILD)/qtm_pipe/scan_chains.txt
