@@ -81,6 +81,7 @@ qtm_pipe    3192771*   final   +6.8        0           +1.7       0         0   
 qtm_slice   1de940c    cts     met         0           +7.7       \-        \-     \-        slice_trial11
 qtm_slice   1de940c    route   -13.7       -105.2      +2.1       0         0      \-        slice_trial11
 qtm_slice   1de940c    eco     +9.6        \-          -23.7      0         0      \-        slice_trial11
+qtm_slice   1de940c    final   +7.1        0           +3.3       0         0      \-        slice_trial11
 ==========  =========  ======  ==========  ==========  =========  ========  =====  ========  =========================
 
 Hold, read at the same points (worst of SS and FF): the partition -5.3 ps
@@ -139,4 +140,5 @@ The rows marked 3192771* are r11's routed database run again through the
 ECO of 3192771 and finish (``pipe_r11``, ECO test); the final row is a
 partial sign-off run. The rows of 1de940c are trial12, from the grid stage
 with make's recipe commands; its eco row is extracted timing before the
-ECO's repair, and its DRC column the rerouted database's count.
+ECO's repair, and its DRC column the rerouted database's count. Its final
+row is its full sign-off run, SIGNOFF PASS and recorded.

@@ -19,16 +19,16 @@ qtm_slice,bench_events_per_cycle,4
 qtm_slice,bench_flip_latency_cycles,2
 qtm_slice,bench_sweep_cycles,524
 qtm_slice,bench_write_latency_cycles,6
-qtm_slice,cell_area_um2,3915.37
-qtm_slice,core_area_um2,62742.4
-qtm_slice,die_area_um2,63896
-qtm_slice,excepted_endpoints,4099
+qtm_slice,cell_area_um2,3904.03
+qtm_slice,core_area_um2,62693.1
+qtm_slice,die_area_um2,63847.3
+qtm_slice,excepted_endpoints,4163
 qtm_slice,exceptions,17
-qtm_slice,hold_slack_ns,-0.019401
+qtm_slice,hold_slack_ns,0.003303
 qtm_slice,max_delays_ns,12.818
 qtm_slice,period_ns,0.909
-qtm_slice,power_mw,53.5451
-qtm_slice,setup_slack_ns,-0.113238
-qtm_slice,synth_cells,22203
-qtm_slice,timed_endpoints,19733
-qtm_slice,wire_length_um,277124
+qtm_slice,power_mw,305.843
+qtm_slice,setup_slack_ns,0.00712
+qtm_slice,synth_cells,22288
+qtm_slice,timed_endpoints,19861
+qtm_slice,wire_length_um,276487

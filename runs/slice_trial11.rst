@@ -141,9 +141,49 @@ the top's slews and hold rest on the placement stage's estimates until the
 ECO.
 
 A partial sign-off run of trial12's final database (``--only
-electrical,slack,routing``, not recorded) passes all three: setup +7.1 ps,
-hold +3.3 ps, every slew under 0.32 ns (worst 0.269 ns) and no router
-violation. The top's full ECO reroute took 77 minutes at 6 threads. DRC,
-LVS, IR, the levels check, the bench checks and the project's own checks
-were not run on trial12 for the session's time. The top's next full
-sign-off run is on trial12 or a build of it by make.
+electrical,slack,routing``, not recorded) passed all three. The top's full
+ECO reroute took 77 minutes at 6 threads.
+
+Sign-off of trial12
+-------------------
+
+The full sign-off run of trial12, against r10b's partition and its passing
+run, reads SIGNOFF PASS and is recorded (``--record``, with 2e41d12's
+configuration). It took 45 minutes, most of them in DRC::
+
+  PASS  slack        42 of 42 items passed, 137 s
+  PASS  routing      6 of 6 items passed, 652 s
+  PASS  lvs          7 of 7 items passed, 894 s
+  PASS  ir           2 of 2 items passed, 1054 s
+  PASS  drc          3 of 3 items passed, 2650 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS qtm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The project's own checks on the same databases, each run by its make
+target at 2 threads in trial12's tree, all pass.
+
+======================  ======================================================
+Check                   trial12
+======================  ======================================================
+setup, sign-off         +7.1 ps (lane 0 ``read_stage_address[6]`` to
+                        ``checksum[31]``)
+hold, sign-off          +3.3 ps (+12.1 ps at SS)
+worst slew              0.269 ns at ``output3358/A`` (0.32 ns)
+IR drop                 VDD 1.29%, VSS 1.74% (2.1%)
+IR sum                  VDD 0.316% + 1.291% = 1.61%, VSS 0.325% + 1.742% =
+                        2.07% (2.5%)
+DRC, LVS                0 violations beyond the stock classes, 0 shorts, 0
+                        of 26,612 nets open
+flat timing             func SS +6.3 ps, FF hold +3.3 ps, shift SS and FF met
+flat clock, SS          insertion 429.5 to 504.7 ps, skew of the level means
+                        23.9 ps, registers spread over 75.2 ps
+flat clock, FF          insertion 268.5 to 321.0 ps, skew 18.4 ps
+scan                    49 chains shift, 17,191 flops
+four-state              7,165 samples of 36 signals, none unknown
+withdrawn memory        none in the placed and final layouts
+power, TT workload      305.8 mW, the four partitions included
+======================  ======================================================
+
+trial12 was built in steps (its grid, placement and tree stages by make
+at 1de940c, the rest with make's recipe commands), so it does not stand
+for ``make signoff`` in one go, which is the next run.
