@@ -84,3 +84,30 @@ LVS               pass                            pass
 
 The other checks were not run on r11eco, and no full build of the partition
 with this ECO has run yet.
+
+ECO with the other wires kept
+-----------------------------
+
+The same ten changed nets were routed once more on another copy of r11's
+routed database with every other wire kept (a copy of the ECO script that
+skips the loop destroying the wires, 3 threads), to see whether the
+router's own incremental mode could replace the full reroute. It does not,
+for two reasons. First, each round still walks every tile of the die: the
+first round took 33 minutes at 3 threads, about what the full reroute's
+first round takes (15.6 minutes at 6 threads). Second, the kept wires
+broke the rules around their pins, far from any change:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 359.
+  Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6
+  Metal Spacing      100    165      1      0      1      0      1      0      0
+  Short                0      2      8      0     12      0      8      0     14
+  eolKeepOut           0      3      3      0     24      0      3      0      0
+
+The second round still had 351 at 40% of the die, 15 minutes in, and the
+run was stopped there. These are the same M1 and M2 spacing misses that r9's
+incremental ECO left (274, 266, then 564), so the full reroute from the kept
+global routes stays. Routing only the changed nets would need the other
+wires held as fixed shapes in a scratch session and the new wires copied
+back, which has not been tried.
