@@ -43,7 +43,10 @@ foreach side {flat view} {
 
 # Table
 # The view's slack counts from the flat side's time at the port: its arrival
-# for an input, its required time for an output.
+# for an input, its required time for an output. An input's arrival is taken
+# before the SDC's driving cell, whose delay the flat side counts into its data
+# path, so the view side's path from the port to the view's pin, which is that
+# driver's delay, is added.
 set faults 0
 set rows {}
 foreach port $ports {
@@ -59,9 +62,9 @@ foreach port $ports {
     continue
   }
   lassign $result(flat,$port) direction flat_slack flat_start_arrival flat_end_arrival flat_required start end
-  lassign $result(view,$port) - - - view_end_arrival view_required
+  lassign $result(view,$port) - - view_start_arrival view_end_arrival view_required
   if {$direction eq "input"} {
-    set view_slack [expr {$view_required - $flat_start_arrival}]
+    set view_slack [expr {$view_required - $flat_start_arrival - ($view_end_arrival - $view_start_arrival)}]
     set path "$port to $end"
   } else {
     set view_slack [expr {$flat_required - $view_end_arrival}]
