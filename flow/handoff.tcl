@@ -37,15 +37,19 @@ foreach corner $corners {
   file copy $build_dir/6_final.spef $handoff_dir/${level}_$corner.spef
 }
 
-# Timing views, one session a corner
+# Timing views, two sta sessions a corner
 # With several corners loaded, every view would get the slow corner's
-# clock-to-output.
+# clock-to-output. The first session writes the delays with the SDC's input
+# drivers, the second the view without them.
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 1}]
 foreach corner $corners {
-  if {[catch {exec env LEVEL=$level BUILD_DIR=$build_dir FLOW_DIR=$flow_dir VIEW_CORNER=$corner \
-                openroad -exit -no_init -threads $threads $flow_dir/handoff_view.tcl >& $log_dir/handoff_$corner.log}]} {
-    puts "Error: the $corner view failed, see $log_dir/handoff_$corner.log"
-    exit 1
+  foreach step {delays view} {
+    set session_log $log_dir/handoff_${corner}_$step.log
+    if {[catch {exec env LEVEL=$level BUILD_DIR=$build_dir FLOW_DIR=$flow_dir VIEW_CORNER=$corner VIEW_STEP=$step \
+                  sta -no_init -no_splash -threads $threads -exit $flow_dir/handoff_view.tcl >& $session_log}]} {
+      puts "Error: the $corner view failed in its $step session, see $session_log"
+      exit 1
+    }
   }
   if {![file exists $handoff_dir/${level}_$corner.lib]} {
     puts "Error: no $corner view in $handoff_dir"
@@ -65,9 +69,9 @@ set rows [list \
   $level.lef "abstract" "hand-off, from 6_final.odb" \
   $level.v "netlist" "finish, 6_final.v" \
   ${level}_power.v "netlist with supply connections" "finish, 6_final_power.v"]
-set view_source "hand-off, from 6_final.odb and 6_final.spef"
+set view_source "hand-off, from 6_final.v and 6_final.spef"
 if {$level eq "qtm_slice"} {
-  append view_source " with the partition's hand-off views"
+  append view_source ", the partition's own in each instance"
 }
 foreach corner $corners {
   lappend rows ${level}_$corner.lib "timing view at $corner" $view_source
@@ -102,8 +106,8 @@ puts $manifest "from $build_dir/6_final.odb (sha256 $odb_hash...)"
 puts $manifest "and the files that its finish stage wrote beside it."
 puts $manifest "The build folder keeps no record of the commit that ran its stages, so the database is named by its hash."
 puts $manifest ""
-puts $manifest "Each timing view was written in a session of its own with one corner loaded,"
-puts $manifest "from $level.func.sdc without set_driving_cell."
+puts $manifest "Each timing view was written by sta with one corner loaded, from $level.func.sdc without set_driving_cell"
+puts $manifest "and set_load, and from the delays that a session before it took with the SDC's drivers."
 puts $manifest "The views carry the SDC's derates in their own arcs, so a reader sets no derate on the view's cell."
 puts $manifest "The three SPEF files are the same extraction, since the kit has one set of extraction rules."
 puts $manifest ""
