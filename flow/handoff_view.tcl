@@ -67,8 +67,8 @@ if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]
 # The SDC's output loads are never set. The view puts each output net's own
 # capacitance on its pin and a reader adds its load to that, so delays taken
 # with the 4 fF would count it twice (11.5 ps on irq_burst's BUFx2 at SS). A
-# set_load after the SDC does not help, because the SDC's clock arrival
-# already timed the nets with the load and sta keeps their reduced parasitics.
+# set_load 0 after the SDC left the 4 fF in the delays, probably because the
+# SDC's clock arrival had already timed the nets with it.
 # The input drivers are set for the delays, since they give the slew that a
 # reader's own driver gives at each pin, and left out of the view, because the
 # view writer would count each driver into every arc. The top's SDC has no
