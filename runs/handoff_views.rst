@@ -50,8 +50,9 @@ under a wrapper with the top's ports, reads ``qtm_slice.func.sdc`` in both and
 takes the worst setup path through each named port. The view has no registers
 to take a reference arrival from, so its slack counts from the flat side's
 time at the port, the arrival for an input and the required time for an
-output. A path passes within 5 ps. With ``H`` the copy's folder
-(``/var/cache/karun-qtm/h_views``)::
+output. Since the trial11 fix below, an input's view slack also counts the
+view side's own input driver. A path passes within 5 ps. With ``H`` the
+copy's folder (``/var/cache/karun-qtm/h_views``)::
 
   env VIEW_DIR=$H/qtm_slice/handoff SLICE_DIR=$H/flat/qtm_slice PIPE_DIR=$H/flat/qtm_pipe \
     MACRO_LIST=$H/qtm_pipe/macros/macros.txt COMPARE_DIR=$H/compare tclsh scripts/compare_views.tcl
@@ -88,34 +89,6 @@ pessimistic. In a copy of the view with the outputs' pin capacitance set to
 zero they read 3.7 to 7.5 ps, so part of the gap is the output net counted
 again at the reader; the rest was not traced.
 
-Failing inputs
---------------
-
-Each was run with the same command on the six inputs that pass, one input
-changed.
-
-=========================================================  ==========================================================
-Input                                                      Result
-=========================================================  ==========================================================
-the six inputs as they are                                 PASS, 6 paths within 5 ps
-``TOLERANCE=0``                                            FAIL, 6 of 6 paths off
-a copy of the view with ``tmr_time[5]``'s setup +20 ps     FAIL, ``tmr_time[5]`` off by -18.2 ps
-``VIEW_LIB`` naming a file that does not exist             FAIL, the view side stops on the missing file
-``ahb_haddr[16]`` (no such port) and ``scan_en``           FAIL, no such port, and no timed path (case analysis)
-=========================================================  ==========================================================
-
-The view sessions stop on their own faults too. These were run on the
-partition's copy with a changed copy of the script or folder.
-
-=========================================================  ==========================================================
-Input                                                      Result
-=========================================================  ==========================================================
-the SDC read with its ``set_driving_cell``                 stops, the constraints of the view still drive the inputs
-the scaled SDF without the BUFx2 cells' delays             stops, 931 cell arcs without scaled delays
-a level folder without ``6_final.odb``                     stops, the database is missing
-a level folder without ``6_final.spef``                    make has no rule for the manifest
-=========================================================  ==========================================================
-
 Comparison on trial11
 ---------------------
 
@@ -143,6 +116,172 @@ The event port now has its buffer in the event strip, and ``evt1_valid``
 reads 20.4 ps optimistic (37.6 ps before). The outputs still read 5.4 to
 14.9 ps pessimistic. The comparison fails on the same five paths, and
 neither error was traced further.
+
+Causes of the trial11 misses
+----------------------------
+
+We traced the five misses on a copy of trial11's final files of both levels,
+sign-off's netlists and SPEF and the partition's ``views/`` in
+``/var/cache/karun-qtm/h_views2`` (the trial11 copy below). ``make views``
+with the scripts as they were (2e41d12) wrote the same six Liberty views
+there as trial11's own run, but for the dates, and the comparison gave the
+same eleven figures. Both sides were read with ``report_checks -format
+full_clock_expanded``, and the top's view session was stopped before
+``write_timing_model`` to report the paths that the view writer times.
+
+Two of the suspected causes were ruled out. The top's view session already
+read the partition's ``handoff/`` views. Its setup time at
+``u_pipe1/evt_valid`` is the 32.57 ps of ``handoff/qtm_pipe_SS.lib``, where
+``views/`` has 7.76 ps. The partition's clock-to-output arc took no second
+derate (``u_pipe3/scan_out[4]`` 444.79 ps in the session, where the view's
+table gives 445.5 ps at the pin's 4.30 fF). CRPR plays no part on either
+side. The SDC's port delays count from a
+register's clock pin (``u_pipe2/u_exporter.data_queue[4]/CLK``, 490.04 ps
+late), and sta credits no reconvergence against it::
+
+                        360.00  850.04 v input external delay
+                          0.00 1328.48   clock reconvergence pessimism
+
+Slew at the partition's pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's view holds one number for each check, taken with an ideal
+source on the pin. On the flat side the top's BUFx2 drives 14.5 fF into
+``u_pipe1/evt_valid``, and the first cell behind the pin is a hold buffer::
+
+     1   14.46   71.84   47.96  899.09 v input3169/Y (BUFx2_ASAP7_75t_L)
+                 78.65   12.23  911.32 v u_pipe1/hold3058/A (HB4xp67_ASAP7_75t_L)
+     1    0.61   26.61   95.69 1007.01 v u_pipe1/hold3058/Y (HB4xp67_ASAP7_75t_L)
+
+Timed in the partition alone, the same buffer takes 74.24 ps at 0 ps and
+95.74 ps at 78.65 ps, so the view's check was 21.5 ps short, which is most
+of the miss. A view with slew tables would not help, because
+``write_timing_model`` writes scalar checks. The top's view is now timed
+flat in sta, with the partition's ``6_final.v`` and ``6_final.spef`` in each
+of the four instances, as sign-off times it. Its setup time at
+``evt1_valid`` (fall) went from -106.63 ps to -88.26 ps, against
+-88.18 ps worked out from the flat report without its two port drivers.
+
+Output loads counted twice
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` puts each output net's own capacitance on the pin and
+builds the clock-to-output table from the arrival at the port, plus the
+driver's delay at the reader's load, less its delay at the net's own load.
+The view session took that arrival from the scaled SDF, whose delays had been
+taken with the SDC's 4 fF on every output. In the top's session ``irq_burst``
+arrived at 599.33 ps with its BUFx2 at 4.42 fF, while the view's pin carries
+0.42 fF::
+
+     1    4.42   32.51   40.88  598.62 ^ output3354/Y (BUFx2_ASAP7_75t_L)
+     1    4.42   31.83  610.86  615.06 ^ u_slice/irq_burst (qtm_slice)
+
+The table added another 11.5 ps for the reader's 4 fF. The partition's views
+had the same fault, so ``scan_out[31]`` carried it twice, at
+``u_pipe3/output2630`` and ``output3295``. A ``set_load 0`` after the SDC
+does not cure it. The SDC's ``at_mean_arrival`` has already timed the nets
+with the load, and sta seems to keep the parasitics it reduced then
+(``output3354/Y`` still drove 4.42 fF, and ``report_net`` moved the 4 fF into
+the wire capacitance). The view sessions now never set the SDC's loads.
+
+Ideal sources at the top's ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The view sessions read the SDC without its driving cells, so every port was
+an ideal source with no slew. ``clkbuf_trunk_1`` took 18.34 ps there against
+23.09 ps on the flat side, where the SDC's BUFx4 gives ``core_clk`` 16 ps,
+and ``input3169`` took 44.24 ps against 47.96 ps. This made the outputs about
+4.6 ps optimistic, which hid part of the double load, and mostly cancelled on
+the inputs. Each corner now has two sta sessions. The first reads the SDC
+with its drivers and without its loads and writes the scaled SDF. The second
+reads the SDC without either, reads the SDF and writes the view. sta puts
+each driver's delay on the wires from its port (4.37 ps from ``core_clk`` to
+``clkbuf_trunk_1`` in the SDF), so the scaling step leaves those wires out
+(212 on the top, 60 on the partition) and the view session times them from
+an ideal source.
+
+The comparison's input arrival
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``compare_views.tcl`` took an input's arrival from the flat side before the
+SDC's driving cell, whose delay the flat side then counts in its data path,
+and set it against the view's required time at the view's pin, after the
+view side's own driver. That driver's delay (1.0 to 1.8 ps) is now added.
+On trial11's views this alone moved the seven inputs by -1.0 to -1.8 ps, and
+``evt1_valid`` from +20.4 to +19.3 ps.
+
+Comparison after the fix
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` at c237620 on the trial11 copy, then the comparison, with
+``H`` the copy's folder (later commits change comments and documents
+only)::
+
+  make BUILD=$H/build THREADS=2 views
+  env VIEW_DIR=$H/build/qtm_slice/handoff SLICE_DIR=$H/flat/qtm_slice PIPE_DIR=$H/flat/qtm_pipe \
+    MACRO_LIST=$H/build/qtm_pipe/macros/macros.txt COMPARE_DIR=$H/compare FLAT_DIR=$H/checks_flat \
+    THREADS=2 tclsh scripts/compare_views.tcl
+
+  evt1_valid to u_pipe1/u_update.s0_valid$_SDFF_PN0_/D                                           121.7     122.7     +1.0 ok
+  u_pipe3/u_control.debug_queue[8]$_SDFFE_PN0P_/QN to scan_out[31]                               404.1     405.2     +1.0 ok
+  VIEW COMPARISON PASS: 11 paths within 5 ps
+
+make started no stage. The partition took 184 s and the top 952 s (160 s
+and 191 s on trial11 before), since each corner now loads the design twice
+and the top's SDF holds 670,939 delays instead of 153,951. A first run with
+a document change in the tree wrote the same six Liberty views. Setup slack
+in ps at SS, before from trial11's own views and comparison:
+
+===========================================================  ======  ===========  ==========  ==========  ==========
+Path                                                         Flat    View before  Difference  View after  Difference
+===========================================================  ======  ===========  ==========  ==========  ==========
+``ahb_haddr[4]`` to the address clock gate's enable          493.9   494.2        +0.3        494.9       +0.9
+``ahb_hwdata[17]`` to ``u_ahb.held_write_data[17]``          787.5   787.3        -0.2        788.4       +0.9
+``evt1_valid`` to ``u_pipe1/u_update.s0_valid``              121.7   142.1        +20.4       122.7       +1.0
+``evt2_queue[3]`` to ``u_pipe2/u_update.u_read_address[1]``  235.7   237.1        +1.4        236.6       +1.0
+``tmr_time[5]`` to ``u_epoch.time_sample[5]``                133.5   134.3        +0.9        134.4       +0.9
+``scan_in[40]`` to ``g_lane[2].u_lane.stamp[61]`` (SI)       369.6   370.3        +0.7        370.6       +1.0
+``scan_in[48]`` to ``u_ahb.held_write_data[28]`` (SI)        1222.5  1223.4       +0.9        1223.4      +0.9
+``u_burst_log.g_fifo[3]...entry[46]`` to ``scan_out[40]``    418.8   411.1        -7.7        419.8       +1.0
+``u_pipe3/u_control.debug_queue[8]`` to ``scan_out[31]``     404.1   389.3        -14.9       405.2       +1.0
+``u_burst_log.irq_burst`` to ``irq_burst``                   353.5   346.7        -6.8        354.4       +0.9
+``u_ahb.ahb_hrdata[9]`` to ``ahb_hrdata[9]``                 815.5   810.1        -5.4        816.5       +1.0
+===========================================================  ======  ===========  ==========  ==========  ==========
+
+Every path now reads 0.9 to 1.0 ps optimistic. We did not trace this
+remainder. Part of it is the reader's BUFx4 at the clock port, 3.80 ps early
+on the view side against 2.97 ps on the flat side.
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+Each was run on the trial11 copy after the fix with the command above, on
+all eleven paths, one input changed.
+
+======================================================  =====================================================
+Input                                                   Result
+======================================================  =====================================================
+the eleven paths as they are                            PASS, 11 paths within 5 ps
+``TOLERANCE=0``                                         FAIL, 11 of 11 paths off
+a copy of the view with ``tmr_time[5]``'s setup +20 ps  FAIL, ``tmr_time[5]`` off by -19.1 ps
+``VIEW_LIB`` naming a file that does not exist          FAIL, the view side stops on the missing file
+``ahb_haddr[16]`` (no such port) and ``scan_en``        FAIL, no such port, and no timed path (case analysis)
+======================================================  =====================================================
+
+The view sessions stop on their own faults too. These were run on level
+folders of links to the trial11 copy, with a changed copy of the script or
+netlist, or with a file left out.
+
+=========================================================  ================================================================
+Input                                                      Result
+=========================================================  ================================================================
+the SDC's ``set_load`` let through, partition              stops, the constraints of the delays session still hold set_load
+the scaled SDF without the BUFx2 cells' delays, partition  stops, 940 cell arcs without scaled delays
+a top netlist without ``u_pipe3``                          stops, 3 partitions linked to the partition's netlist, not 4
+a partition folder without ``6_final.v``                   stops, the top's session cannot read it
+a level folder without ``6_final.odb`` (earlier run)       stops, the database is missing
+a level folder without ``6_final.spef`` (earlier run)      make has no rule for the manifest
+=========================================================  ================================================================
 
 Withdrawn memory in the layouts
 -------------------------------
@@ -177,8 +316,19 @@ Not run or open
 Neither ``make views`` nor the withdrawn check has run in ``build/`` itself,
 and ``make signoff`` has not run with them. ``make own-withdrawn-qtm_slice``
 will fail there until the top's folder holds its own ``3_place.odb``. Only
-setup at SS was compared. Hold, the TT and FF views and the partition's own
-views were not compared with flat timing. The event ports' slew and the
-outputs' pessimism stay open, as do the partition's ``views/`` without OCV.
-Paths through the macros rest on their typical views and are estimates.
-None of the compared paths passes through one.
+setup at SS was compared. Hold and the TT and FF views were not compared
+with flat timing, and neither were the partition's own hand-off views. These
+now take the slew of the SDC's BUFx4 on every pin, which put the partition's
+SS clock latency from 186.41 to 315.79 ps up to 195.62 to 326.04 ps on the
+trial11 copy. The remaining 1 ps on every compared path was not traced.
+
+The partition's ``views/``, which ``flow/views.tcl`` writes for the top's
+stages, still carry no OCV in their checks and take ideal sources on their
+pins. ``flow/views.tcl`` is part of every stage's stamp, so it was left for a
+change that may rerun the layouts. Sign-off times the top flat and does not
+read them. Paths through the macros rest on their typical views and are
+estimates. None of the compared paths passes through one.
+
+The last two rows of the fault table come from the first run in
+``/var/cache/karun-qtm/h_views``. They concern ``flow/handoff.tcl``'s file
+check and the make rule, which did not change, and were not run again.
