@@ -295,8 +295,8 @@ Hand-off views
 
 ``make views`` writes the hand-off files of each level from its final
 database into ``build/LEVEL/handoff``, the partition first. The chip team
-needs the ``qtm_slice`` set. The partition's set is for reference, since its
-views are already inside the slice's.
+needs the ``qtm_slice`` set. The partition's set is for reference, since the
+slice's views already hold its timing.
 
 ==========================  =====================================================
 File                        Content
@@ -312,20 +312,25 @@ LEVEL.func.sdc, .shift.sdc  Constraints of each mode
 manifest.rst                Commit, hash of the final database and the file list
 ==========================  =====================================================
 
-Each timing view is written in a session of its own with one corner loaded,
-from the functional constraints read without their input drivers, with
-propagated clocks and the extracted parasitics. With several corners loaded,
-every view would get the slow corner's clock-to-output, and a driver on an
-input would be counted into every arc. The kit has one set of extraction
-rules, so the three SPEF files are copies of one extraction. The flow refuses
-a netlist that holds the withdrawn 256x64 macro.
+Each timing view is written by sta with one corner loaded, with propagated
+clocks and the extracted parasitics. The top is timed flat, with the
+partition's netlist and SPEF in each of its four instances, because the
+partition's own views hold one number for each check and cannot follow the
+slew that the top gives at their pins. A first session takes each corner's
+delays from the functional constraints with their input drivers and without
+their output loads, and scales them by the constraints' derates. A second
+reads the constraints without either, reads those delays back and writes
+the view. With several corners loaded, every view would get the slow corner's
+clock-to-output. A driver on an input would be counted into every arc, and
+an output load into the arc as well as at the reader. The kit has one set of
+extraction rules, so the three SPEF files are copies of one extraction. The
+flow refuses a netlist that holds the withdrawn 256x64 macro.
 
-The views were written from trial11 and r10b. Read back with its netlist
-and SPEF, the top's SS view agrees with flat timing within 1.4 ps on six of
-eleven named paths, reads ``evt1_valid`` 20.4 ps optimistic and four
-outputs 5.4 to 14.9 ps pessimistic (``runs/handoff_views.rst``). A chip
-team should time the event inputs with the flat netlists until this is
-mended.
+The views were written from a copy of trial11 and r10b. Read back with its
+netlist and SPEF, the top's SS view agrees with flat timing within 1.0 ps on
+all eleven named setup paths, the event inputs and the outputs included
+(``runs/handoff_views.rst``). Hold and the TT and FF views have not been
+compared.
 
 Known limits
 ------------
@@ -341,5 +346,5 @@ Known limits
 - trial11 was built against r10b, which was built in steps. The partition
   built by make in one go (r11) misses one slew at sign-off
   (``runs/pipe_r11.rst``).
-- The top's timing views differ from flat timing as described under
-  Hand-off views.
+- The top's timing views have been compared with flat timing for setup at
+  SS only, as described under Hand-off views.

@@ -94,9 +94,9 @@ Open (each in `signoff/pending` with its figure, or below):
   change, since the kit's flavours of a cell share their layout
 - `make signoff` from an empty build folder in one go, and the record of the
   top, which wait for the above
-- the top's Liberty view reads 5 of 11 compared paths more than 5 ps from
-  flat timing, `evt1_valid` 20.4 ps optimistic and four outputs 5.4 to
-  14.9 ps pessimistic in trial11 (`runs/handoff_views.rst`)
+- the top's Liberty views: on a copy of trial11 the SS view reads all 11
+  compared setup paths within 1.0 ps of flat timing, and hold and the TT and
+  FF views have not been compared (`runs/handoff_views.rst`)
 - the partition's snapshot monitor runs in the partition's own bench, which
   sign-off runs only for coverage and mutants, since the slice bench may not
   reach inside the design
