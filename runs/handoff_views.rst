@@ -325,8 +325,7 @@ trial11 copy. The remaining 1 ps on every compared path was not traced.
 The partition's ``views/``, which ``flow/views.tcl`` writes for the top's
 stages, still carry no OCV in their checks and take ideal sources on their
 pins. ``flow/views.tcl`` is part of every stage's stamp, so it was left for a
-change that may rerun the layouts. Sign-off times the top flat and does not
-read them. Paths through the macros rest on their typical views and are
+change that may rerun the layouts. Paths through the macros rest on their typical views and are
 estimates. None of the compared paths passes through one.
 
 The last two rows of the fault table come from the first run in
