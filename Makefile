@@ -147,15 +147,44 @@ check-early-qtm_slice: $(BUILD)/qtm_slice/1_synth.v
 	signoff run signoff/qtm_slice.toml --early $< --out $(BUILD)/check/early-qtm_slice
 
 # Sign-off
-# Both levels to GDS, the sign-off command at each, then the project's own
-# checks on the final layouts. Each item runs on its own and the summary
-# counts the failures.
-SIGNOFF_ITEMS := signoff-qtm_pipe signoff-qtm_slice withdrawn-qtm_pipe withdrawn-qtm_slice scan-qtm_pipe scan-qtm_slice \
-  layout-qtm_pipe layout-qtm_slice four-state \
-  flat-func-SS flat-func-FF flat-shift-SS flat-shift-FF clock-SS clock-FF ir-sum
+# Both levels to GDS, the sign-off command at each, the hand-off views and
+# the project's own checks on the final layouts. The items run side by side
+# where their inputs allow: the partition's run beside the top's build, and
+# the flat checks after the top's run, whose netlists and parasitics they
+# read. Each item runs on its own, with its log in build/check/signoff, and
+# the summary counts the failures.
+ITEM_DIR := $(BUILD)/check/signoff
+SIGNOFF_JOBS ?= 3
+PIPE_ITEMS := signoff-qtm_pipe withdrawn-qtm_pipe scan-qtm_pipe layout-qtm_pipe
+SLICE_ITEMS := signoff-qtm_slice withdrawn-qtm_slice scan-qtm_slice layout-qtm_slice views
+FLAT_ITEMS := flat-func-SS flat-func-FF flat-shift-SS flat-shift-FF clock-SS clock-FF ir-sum
+SIGNOFF_ITEMS := $(PIPE_ITEMS) $(SLICE_ITEMS) four-state $(FLAT_ITEMS)
+item_results = $(addprefix $(ITEM_DIR)/,$(addsuffix .result,$(1)))
 
-signoff: pipe slice
-	$(call run_items,own,$(SIGNOFF_ITEMS))
+signoff:
+	@rm -rf $(ITEM_DIR)
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(call item_results,$(SIGNOFF_ITEMS))
+	@passed=0; failed=0; \
+	for item in $(SIGNOFF_ITEMS); do \
+	  if [ "$$(cat $(ITEM_DIR)/$$item.result)" = passed ]; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "FAILED $$item"; tail -5 $(ITEM_DIR)/$$item.log; \
+	  fi; \
+	done; \
+	echo "$@: $$passed passed, $$failed failed" | tee $(BUILD)/check/$@.txt; \
+	[ $$failed -eq 0 ]
+
+$(ITEM_DIR)/%.result: FORCE
+	@mkdir -p $(@D)
+	@echo "== $* $$(date +%T)"
+	@if $(MAKE) --no-print-directory own-$* > $(ITEM_DIR)/$*.log 2>&1; then echo passed > $@; else echo failed > $@; fi
+	@echo "== $* $$(cat $@) $$(date +%T)"
+
+$(call item_results,$(PIPE_ITEMS)): $(BUILD)/qtm_pipe/$(LAST_PRODUCT)
+$(call item_results,$(SLICE_ITEMS)): $(BUILD)/qtm_slice/$(LAST_PRODUCT)
+$(call item_results,signoff-qtm_slice $(FLAT_ITEMS)): $(call item_results,signoff-qtm_pipe)
+$(call item_results,$(FLAT_ITEMS)): $(call item_results,signoff-qtm_slice)
 
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv, for the
 # run that the record check compares later runs with.

@@ -7,7 +7,7 @@ HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_view.tcl flow/common.tcl
 
 views: $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/handoff/manifest.rst)
 
-signoff: views
+own-views: views
 
 # The partition's views feed the top's, so the top waits for the partition.
 $(BUILD)/qtm_slice/handoff/manifest.rst: $(BUILD)/qtm_pipe/handoff/manifest.rst
