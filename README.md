@@ -139,14 +139,16 @@ The test command, which CI runs through `.ci/run`, is `make check`.
 |---|---|
 | `make check` | sign-off's lock, design, bench, coverage and mutant checks on both levels, `qtm_pipe` through placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, the floorplan and scan chain check), and early sign-off on both levels |
 | `make` | both levels through synthesis, scan, floorplan, power grid, placement, clock tree, routing, the timing ECO and finish (GDS, netlist, SPEF, and the partition's LEF and Liberty views) |
-| `make signoff` | `make`, then `signoff run` on both levels and the project's own checks: scan shift simulation of every chain, floorplan and scan rules on the final layouts, four-state simulation, flat timing in both modes at SS and FF, flat clock insertion and skew, and the sum of the two IR drops |
+| `make signoff` | `make`, then `signoff run` on both levels, the hand-off views (`make views`) and the project's own checks: scan shift simulation of every chain, floorplan and scan rules on the final layouts, four-state simulation, flat timing in both modes at SS and FF, flat clock insertion and skew, and the sum of the two IR drops. The items run three at a time where their inputs allow (`SIGNOFF_JOBS`), each with its log in `build/check/signoff` |
 | `make views` | the hand-off files of both levels from their final databases, in `build/LEVEL/handoff` with a manifest: GDS, abstract LEF, timing views at SS, TT and FF, netlists, SPEF and both modes' SDC (`runs/handoff_views.rst`) |
 | `make pictures` | the layout pictures in `runs/` |
 | `make model` | the two Murphi models of the snapshot protocol and their broken variants (outside CI, needs Debian's `rumur`) |
 
-`make signoff` takes a few hours and runs outside CI. `runs/signoff.csv` holds the
-main figures of the last recorded sign-off run (`signoff run ... --record`), which
-the command's `record` check compares against. The own checks need
+`make signoff` takes a few hours and runs outside CI. Give it a fixed
+`THREADS` (the flow's stages repeat exactly at one thread count), and
+`SIGNOFF_FLAGS=--record` for the run that sets the record. `runs/signoff.csv`
+holds the main figures of the last recorded sign-off run, which the
+command's `record` check compares against. The own checks need
 Icarus Verilog, OpenSTA (`sta`) and Tcllib's `json` package besides the tools
 above. `scripts/bump_sources.tcl` writes the supply bumps that sign-off takes
 as power sources (`signoff/qtm_slice.bumps.toml`, generated, committed) from
