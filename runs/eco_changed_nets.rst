@@ -44,7 +44,7 @@ Figure                        partition (r11 copy)    top (trial12 copy)
 changed nets                  10                      16
 held nets                     18,923                  26,586
 router violations, rounds     30, then 0              13, then 0
-ECO stage                     9.5 min at 4 threads    8 min at 4 threads
+ECO stage                     9.5 min at 4 threads    9.5 min at 4 threads
 full reroute, for comparison  63 min at 6 threads     77 min at 6 threads
 ============================  ======================  ======================
 
