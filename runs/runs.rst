@@ -82,6 +82,11 @@ qtm_slice   1de940c    cts     met         0           +7.7       \-        \-  
 qtm_slice   1de940c    route   -13.7       -105.2      +2.1       0         0      \-        slice_trial11
 qtm_slice   1de940c    eco     +9.6        \-          -23.7      0         0      \-        slice_trial11
 qtm_slice   1de940c    final   +7.1        0           +3.3       0         0      \-        slice_trial11
+qtm_pipe    2e41d12    cts     -2.0        -4.6        -6.5       \-        \-     \-        make_signoff_r12
+qtm_pipe    2e41d12    route   met         0           +5.0       0         0      \-        make_signoff_r12
+qtm_pipe    2e41d12    eco     +0.2        \-          +2.9       0         0      \-        make_signoff_r12
+qtm_pipe    2e41d12    final   +6.8        0           +1.7       0         0      \-        make_signoff_r12
+qtm_slice   2e41d12    route   -11.7       -70.4       -13.2      0         \-     \-        make_signoff_r12
 ==========  =========  ======  ==========  ==========  =========  ========  =====  ========  =========================
 
 Hold, read at the same points (worst of SS and FF): the partition -5.3 ps
@@ -142,3 +147,8 @@ partial sign-off run. The rows of 1de940c are trial12, from the grid stage
 with make's recipe commands; its eco row is extracted timing before the
 ECO's repair, and its DRC column the rerouted database's count. Its final
 row is its full sign-off run, SIGNOFF PASS and recorded.
+
+Run r12 (``make_signoff_r12``) is ``make signoff`` from a clean clone at
+2e41d12 with 12 threads. The partition's rows are read as r11's; its final
+row is its full sign-off run, SIGNOFF PASS. The top's route row is timed on
+the global routes, since the session ended in its detailed route.

@@ -17,15 +17,13 @@ Tcl flow under make.
 The top `qtm_slice` after detailed routing and fill in trial12, with its four
 partitions (above). The routed partition is in `runs/qtm_pipe_final.png`.
 
-The partition `qtm_pipe` is signed off: its sign-off run on run r10b reads
-SIGNOFF PASS and is recorded (`runs/pipe_r10.rst`). r10b was built in steps.
-The first build of the partition by `make pipe` in one go (r11, at
-760f569) fails sign-off on one slew, 0.397 ns at `_15941_/A2`, where the
-router detoured a 24 um net over 178 um and the ECO's repair did not see
-it (`runs/pipe_r11.rst`). The ECO now buffers such loads. Run again on
-r11's routed database, it leaves no slew over the limit, and setup
-(+6.8 ps), hold (+1.7 ps), routing, DRC and LVS pass in a partial sign-off
-run; no full build has used it yet.
+The partition `qtm_pipe` is signed off twice. Its sign-off run on r10b,
+which was built in steps, reads SIGNOFF PASS and is recorded
+(`runs/pipe_r10.rst`). r12, `make signoff` in one go from a clean clone
+at 2e41d12 with `THREADS=12`, built the partition in 2 hours 15 minutes,
+and its sign-off run reads SIGNOFF PASS too, with setup +6.8 ps and hold
++1.7 ps (`runs/make_signoff_r12.rst`). r12's partition repeats r11's
+routed database exactly, and its ECO now buffers the load that r11 missed.
 
 The top `qtm_slice` is signed off on trial12 (1de940c, built against
 r10b's partition, `runs/slice_trial11.rst`): its full sign-off run reads
@@ -75,16 +73,18 @@ Closed:
 - CI (`make check`, which ends with `check: 5 passed, 0 failed`)
 
 Open (each in `signoff/pending` with its figure, or below):
-- the partition built by make in one go (r11) fails on one slew; the ECO's
-  new buffering of such loads passes on r11's routed database in a partial
-  sign-off run (`runs/pipe_r11.rst`) and has not yet run in a full build
 - the ECO's reroute: after an ECO change both levels route every wire again
-  from the global routes (62 to 68 minutes for the partition at 6 to 8
-  threads); routing only the changed nets with the other wires held did not
-  converge (`runs/pipe_r10.rst`). A threshold swap no longer counts as a
+  from the global routes (53 minutes for the partition at 12 threads, 77 for
+  the top at 6). Routing only the changed nets took 9.5 minutes a level with
+  the other wires held as special nets, but left corner spacing and
+  end-of-line misses against the held wires that the router does not flag
+  (2 on the partition, 7 at the top), and the router's own incremental mode
+  leaves M1 and M2 spacing misses between kept wires
+  (`runs/eco_changed_nets.rst`). A threshold swap no longer counts as a
   change, since the kit's flavours of a cell share their layout
-- `make signoff` from an empty build folder in one go, and the record of the
-  top, which wait for the above
+- `make signoff` from an empty build folder in one go to the end, and the
+  release: r12 ran it, and the session's time ran out in the top's stages
+  (`runs/make_signoff_r12.rst`)
 - the top's Liberty views: on a copy of trial11 the SS view reads all 11
   compared setup paths within 1.0 ps of flat timing, and hold and the TT and
   FF views have not been compared (`runs/handoff_views.rst`)
