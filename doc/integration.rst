@@ -9,13 +9,12 @@ scan, and drops supply bumps on its M9 straps. The ports and registers are
 given in the Karun-QTM interface, and this page covers what the layout adds
 to them.
 
-Nothing here is signed off. Layout figures come from the top's trial build
-trial11 (run record ``runs/slice_trial11.rst``), built at 53a7cd1 against
-the partition of run r10b, which sign-off passes, and judged by a full
-sign-off run of the top and the project's own flat checks. trial11 fails
-sign-off only on 6 router shorts at pipe 2's west outline. Its final
-database is ``build/qtm_slice/6_final.odb`` of that build (sha256
-540aaea3eb08bdbe...). The outline and pin tables are regenerated from each
+Layout figures come from the top's trial build trial12 (run record
+``runs/slice_trial11.rst``), built at 1de940c against the partition of run
+r10b. Both read SIGNOFF PASS in their full sign-off runs, and the project's
+own flat checks pass on them. trial12 was built in steps rather than by
+``make signoff`` in one go, and is not a release. Its final database is
+``build/qtm_slice/6_final.odb`` of that build (sha256 fbe1e569c3e16057...). The outline and pin tables are regenerated from each
 final run with::
 
   openroad -exit -no_init -threads 2 scripts/pin_map.tcl
@@ -23,7 +22,9 @@ final run with::
 which reads ``build/qtm_slice/6_final.odb`` (or ``PIN_MAP_DB``), prints the
 outline, the blocks, the pins grouped by edge and the supply straps, and
 checks the bump file against the straps. ``PIN_MAP_ALL=1`` adds every pin.
-The tables here were printed from trial11 at d910667.
+The tables here were printed from trial11 at d910667. trial12 prints the
+same outline, blocks, pins and straps (read at 3a9d596), since it changed
+only the grid's M7 obstructions.
 
 Outline and pins
 ----------------
@@ -113,7 +114,7 @@ registers hang on a branch balanced to the partitions' internal insertion.
 The insertion below is measured from the ``core_clk`` pin to every register
 of the slice, across both levels, by the flat clock check (``make
 own-clock-SS`` and ``own-clock-FF``, ``scripts/clock_flat.tcl``) on
-trial11's sign-off netlists and extracted parasitics. A register's
+trial12's sign-off netlists and extracted parasitics. A register's
 insertion is the middle of its early and late arrival. The TT figure is
 sign-off's mean at the top's port registers, since the flat check runs at SS
 and FF only.
@@ -121,21 +122,21 @@ and FF only.
 =================================  ==============  ==============  =====
 Insertion (ps)                     SS              FF              TT
 =================================  ==============  ==============  =====
-Top's registers, mean              441.5           277.7           337.3
-Top's registers, range             418.5 to 493.1  261.1 to 306.2  \-
-Registers of pipe 0, mean          471.4           300.1           \-
-Registers of pipe 1, mean          473.1           301.7           \-
-Registers of pipe 2, mean          460.6           292.1           \-
-Registers of pipe 3, mean          460.3           291.9           \-
-Every register of the slice        418.5 to 500.9  261.1 to 318.3  \-
-SRAM clock pins                    379.9 to 456.1  241.1 to 303.6  \-
-Spread of the partitions' means    12.8            9.8             \-
-Spread of all five means           31.6            24.0            \-
+Top's registers, mean              453.0           286.0           347.0
+Top's registers, range             429.5 to 496.1  268.5 to 308.6  \-
+Registers of pipe 0, mean          474.5           302.2           \-
+Registers of pipe 1, mean          476.8           304.4           \-
+Registers of pipe 2, mean          465.6           295.3           \-
+Registers of pipe 3, mean          468.3           297.5           \-
+Every register of the slice        429.5 to 504.7  268.5 to 321.0  \-
+SRAM clock pins                    394.0 to 459.9  252.3 to 306.4  \-
+Spread of the partitions' means    11.2            9.1             \-
+Spread of all five means           23.9            18.4            \-
 =================================  ==============  ==============  =====
 
 The specification allows 595 ps of insertion, to balance with the buffer
 managers, and 100 ps of skew across the partitions. The latest register
-(500.9 ps at SS, in pipe 1) leaves 94 ps.
+(504.7 ps at SS, in pipe 1) leaves 90 ps.
 
 The buffer managers balance against the top's mean. Every port budget in the
 constraints counts from the register of the top that is nearest its clock's
@@ -180,9 +181,9 @@ the buffer drives the partition's event pin below it. The events of pipes 1
 and 3 cross pipes 0 and 2 on M7. All other inputs and outputs are buffered
 by the top as well.
 
-trial11 meets every budget in both modes at SS and FF in sign-off's run
-(worst setup +4.9 ps, worst hold +2.9 ps), and flat timing across both
-levels agrees (setup +4.9 ps at SS, hold +2.9 ps at FF).
+trial12 meets every budget in both modes at SS and FF in sign-off's run
+(worst setup +7.1 ps, worst hold +3.3 ps), and flat timing across both
+levels agrees (setup +6.3 ps at SS, hold +3.3 ps at FF).
 
 Resets
 ------
@@ -248,7 +249,7 @@ each row:
 Each bump is a 16 um pad, given to the analysis as points every 2 um along
 each M9 strap of its net under the pad (1,400 points on VDD, 1,200 on VSS).
 ``scripts/pin_map.tcl`` finds every one of its points on a strap of its net
-in trial11's database. The file must be written again whenever the die
+in trial11's and trial12's databases. The file must be written again whenever the die
 changes, and a chip team that places bumps differently should rerun the IR
 analysis with its own sources.
 
@@ -256,9 +257,9 @@ The static drop is limited to 2.5% per rail, shared between the levels
 because their drops add, with 0.4% inside a partition and 2.1% at the top.
 Sign-off counts each macro's Liberty power (Karun-QTM plan, section Power).
 The partition drops 0.316% on VDD and 0.325% on VSS (run r10b), and the
-top 1.29% on VDD and 1.74% on VSS in trial11, worst at pipes 3 and 1. The sum is 1.61% on VDD and 2.07% on VSS
+top 1.29% on VDD and 1.74% on VSS in trial12, worst at pipes 3 and 1. The sum is 1.61% on VDD and 2.07% on VSS
 (``make own-ir-sum``). The slice draws 305.8 mW on the workload in
-trial11's run, 66.4 mW of it in each partition.
+trial12's run, 66.4 mW of it in each partition.
 
 Scan
 ----
@@ -278,7 +279,7 @@ Chains     Clock     Flops per chain  Scan flops
 48         hclk      121              The AHB front end
 =========  ========  ===============  ==============================
 
-In trial11 the slice holds 17,306 scan flops, and the longest chain is 371
+In trial12 the slice holds 17,306 scan flops, and the longest chain is 371
 against the specification's 400. The shift mode holds ``scan_en`` and
 ``test_mode`` at 1
 and runs both clocks at 10 ns, chain 48 on ``hclk`` and the rest on
@@ -340,11 +341,9 @@ Known limits
   the slice's timing views that passes one, is an estimate.
 - The kit ships no layout for its fakeram and fakeregfile macros, so the
   54 macros are empty cells in the GDS.
-- trial11 has 6 M6 shorts where three column channel nets come down from M7
-  just inside pipe 2's west outline. The next build closes M7 along the
-  partitions' west and east edges (``runs/slice_trial11.rst``).
-- trial11 was built against r10b, which was built in steps. The partition
-  built by make in one go (r11) misses one slew at sign-off
-  (``runs/pipe_r11.rst``).
+- trial12 was built against r10b, and both were built in steps. The
+  partition built by ``make signoff`` in one go (r12) passes sign-off, and
+  the top has not yet been built against it to the end
+  (``runs/make_signoff_r12.rst``).
 - The top's timing views have been compared with flat timing for setup at
   SS only, as described under Hand-off views.
