@@ -65,13 +65,59 @@ synth                   43 s         22,288 cells
 floorplan, pdn          131 s
 place                   524 s
 cts                     461 s
-route                   running      global route: 0 overflow, setup -11.7 ps,
-                                     hold -13.2 ps; 6,805 detailed-route
-                                     violations after the first round
+route                   3,629 s      global route: 0 overflow, setup -11.7 ps,
+                                     hold -13.2 ps; detailed route 6,805
+                                     violations after the first round, 0 after
+                                     the fifth
+eco                     2,957 s      extracted: setup +4.2 ps, hold -22.4 ps, 44
+                                     slew and capacitance misses; 17 nets
+                                     changed, every wire rerouted, 6,788
+                                     violations after the first round, 0 after
+                                     the seventh (45 minutes)
+finish                  85 s
 ======================  ===========  ==============================================
 
-The top's route, ECO, finish and sign-off run could not end inside the
-session, so the run does not stand for ``make signoff`` in one go. Since
-this commit ``make signoff`` runs its items side by side, the partition's
-sign-off run beside the top's stages among them, which saves about half an
-hour of the run.
+The top took 2 hours 10 minutes, so both levels' layouts took 4 hours 26
+minutes at 12 threads. As in trial12, the top's extracted wires missed slew
+(44 pins, the scan enable's branches again) and hold, which only the ECO
+repairs, at the cost of a full reroute.
+
+make was stopped once the top's finish stage had written its files, at
+13:29, because the commit's ``make signoff`` would then have run the views
+and the partition's sign-off again before the top's run, and the session
+could not wait for that. The top's sign-off run and the project's own checks
+were run with the recipes' commands.
+
+The top's sign-off run (``signoff run signoff/qtm_slice.toml --record``,
+started at 13:29) FAILS on one check, the clock-pin slew at TT, in both
+modes::
+
+  FAIL  clocks       14 of 16 items passed, 448 s
+        fail slew/func/TT: 61.714 ps (at most 60), u_burst_log.g_fifo[1].u_fifo.entry[107]$_DFF_P_/CLK; 4 of 4572 pins over
+
+Every other check that had ended by the time of writing passed: slack
+(42 items), electrical, routing, LVS, IR, power, bench, equivalence,
+gate-level simulation and mutants. DRC and the levels check had not ended
+when the session's work was landed, so the run's verdict and its record are
+not committed. The project's own layout checks (withdrawn memory, scan
+shift, floorplan and scan rules at both levels, four-state) all pass on r12;
+the flat timing, flat clock and IR-sum checks were to run after sign-off
+and were not read.
+
+The four pins are registers of burst-log FIFO 1 behind the clock gate of
+entry group 1. That gate's leaf nets carry 9 to 11 registers each, spread
+over up to 56 um of the top's column:
+
+================  ===========================================  ==========================
+Build             Leaf net of ``g_entry[1].u_entry_gate``       Registers
+================  ===========================================  ==========================
+trial12           ``clknet_3_1__leaf_...``, buffer at y 83.4   9, y 35.6 to 83.7 um
+r12               ``clknet_3_1__leaf_...``, buffer at y 96.1   9, y 40.2 to 96.4 um
+================  ===========================================  ==========================
+
+trial12 met the limit with 51.4 ps on the same branch, so this is a margin
+that the placement of the FIFO's registers decides. The top's tree stage
+sets no bound on a leaf's extent, and that is the fix to make next: a sink
+cluster diameter for the top's tree, or the gate's registers kept together
+as the partition's shadow branch was (``runs/pipe_clock_tree.rst``). The
+miss stands in ``signoff/pending``.

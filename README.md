@@ -30,8 +30,10 @@ r10b's partition, `runs/slice_trial11.rst`): its full sign-off run reads
 SIGNOFF PASS and is recorded, and the project's own checks pass on the same
 databases. trial12 closes M7 along the partitions' west and east edges,
 which removed trial11's 6 M6 shorts. It was built in steps (make for the
-grid, placement and tree, then make's recipe commands), and `make signoff`
-has not yet been run end to end in one go.
+grid, placement and tree, then make's recipe commands). Built by make
+against r12's partition, the top misses the clock-pin slew at TT on one
+gated branch (61.7 ps against 60), so `make signoff` does not yet pass in
+one go and there is no release.
 
 The partition's figures come from r10b: built by `make pipe` with its tree
 and route stages at 551e15a, then its ECO and finish stages run again at
@@ -83,8 +85,13 @@ Open (each in `signoff/pending` with its figure, or below):
   (`runs/eco_changed_nets.rst`). A threshold swap no longer counts as a
   change, since the kit's flavours of a cell share their layout
 - `make signoff` from an empty build folder in one go to the end, and the
-  release: r12 ran it, and the session's time ran out in the top's stages
-  (`runs/make_signoff_r12.rst`)
+  release. r12 ran it at 2e41d12 and built both levels in 4 hours 26
+  minutes; make was stopped after the top's finish stage for the session's
+  time, and the two sign-off runs were started by hand. The partition
+  passes. The top fails only the clock-pin slew at TT, 61.7 ps against 60
+  at 4 registers of burst-log FIFO 1, whose gated leaf nets span up to
+  56 um (in `signoff/pending`), and its DRC and flat checks had not ended
+  when this was written (`runs/make_signoff_r12.rst`)
 - the top's Liberty views: on a copy of trial11 the SS view reads all 11
   compared setup paths within 1.0 ps of flat timing, and hold and the TT and
   FF views have not been compared (`runs/handoff_views.rst`)
