@@ -95,14 +95,16 @@ modes::
   FAIL  clocks       14 of 16 items passed, 448 s
         fail slew/func/TT: 61.714 ps (at most 60), u_burst_log.g_fifo[1].u_fifo.entry[107]$_DFF_P_/CLK; 4 of 4572 pins over
 
-Every other check that had ended by the time of writing passed: slack
-(42 items), electrical, routing, LVS, IR, power, bench, equivalence,
-gate-level simulation and mutants. DRC and the levels check had not ended
-when the session's work was landed, so the run's verdict and its record are
-not committed. The project's own layout checks (withdrawn memory, scan
-shift, floorplan and scan rules at both levels, four-state) all pass on r12;
-the flat timing, flat clock and IR-sum checks were to run after sign-off
-and were not read.
+Every other check passes: slack (setup +4.1 ps at SS, hold +3.7 ps at FF),
+electrical (worst slew 0.267 ns), routing, DRC, LVS, IR (1.29% and 1.74%),
+power (305.9 mW), the levels check, bench, equivalence, gate-level
+simulation and mutants. The run ends ``SIGNOFF FAIL qtm_slice (not signed
+off): 27 passed; failed: clocks``, so its record is not committed. The
+port-register skew at SS passes with less room than in trial12, 42.3 ps
+against 45.5 ps (37.0 ps in trial12), and its latest register is again in
+burst-log FIFO 1 (``entry[154]`` at 534.2 ps against a mean of 492.0 ps).
+The project's own layout checks (withdrawn memory, scan shift, floorplan
+and scan rules at both levels, four-state) all pass on r12.
 
 The four pins are registers of burst-log FIFO 1 behind the clock gate of
 entry group 1. That gate's leaf nets carry 9 to 11 registers each, spread

@@ -88,6 +88,7 @@ qtm_pipe    2e41d12    eco     +0.2        \-          +2.9       0         0   
 qtm_pipe    2e41d12    final   +6.8        0           +1.7       0         0      \-        make_signoff_r12
 qtm_slice   2e41d12    route   -11.7       -70.4       -13.2      0         0      \-        make_signoff_r12
 qtm_slice   2e41d12    eco     +4.2        \-          -22.4      0         0      \-        make_signoff_r12
+qtm_slice   2e41d12    final   +4.1        0           +3.7       0         0      \-        make_signoff_r12
 ==========  =========  ======  ==========  ==========  =========  ========  =====  ========  =========================
 
 Hold, read at the same points (worst of SS and FF): the partition -5.3 ps
@@ -153,5 +154,5 @@ Run r12 (``make_signoff_r12``) is ``make signoff`` from a clean clone at
 2e41d12 with 12 threads. The partition's rows are read as r11's; its final
 row is its full sign-off run, SIGNOFF PASS. The top's route row is timed on
 the global routes and its eco row is extracted timing before the repair.
-The top's sign-off run fails on the clock-pin slew at TT (61.7 ps) and
-had not ended when this was written, so it has no final row.
+The top's final row is its sign-off run, which fails only on the
+clock-pin slew at TT (61.7 ps).

@@ -90,8 +90,8 @@ Open (each in `signoff/pending` with its figure, or below):
   time, and the two sign-off runs were started by hand. The partition
   passes. The top fails only the clock-pin slew at TT, 61.7 ps against 60
   at 4 registers of burst-log FIFO 1, whose gated leaf nets span up to
-  56 um (in `signoff/pending`), and its DRC and flat checks had not ended
-  when this was written (`runs/make_signoff_r12.rst`)
+  56 um (in `signoff/pending`); every other check of its run passes
+  (`runs/make_signoff_r12.rst`)
 - the top's Liberty views: on a copy of trial11 the SS view reads all 11
   compared setup paths within 1.0 ps of flat timing, and hold and the TT and
   FF views have not been compared (`runs/handoff_views.rst`)
