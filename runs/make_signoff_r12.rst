@@ -103,8 +103,26 @@ off): 27 passed; failed: clocks``, so its record is not committed. The
 port-register skew at SS passes with less room than in trial12, 42.3 ps
 against 45.5 ps (37.0 ps in trial12), and its latest register is again in
 burst-log FIFO 1 (``entry[154]`` at 534.2 ps against a mean of 492.0 ps).
-The project's own layout checks (withdrawn memory, scan shift, floorplan
-and scan rules at both levels, four-state) all pass on r12.
+The project's own checks all pass on r12, each run with its make target in
+r12's tree:
+
+======================  ======================================================
+Check                   r12
+======================  ======================================================
+flat timing             func SS +4.1 ps setup, +18.4 ps hold; FF hold +1.3 ps;
+                        shift met at SS and FF
+flat clock, SS          insertion 434.3 to 542.5 ps, skew of the level means
+                        48.6 ps, registers spread over 108.2 ps
+flat clock, FF          insertion 278.7 to 355.4 ps, skew 41.2 ps
+IR sum                  VDD 0.316% + 1.290%, VSS 0.325% + 1.742% (2.5%)
+scan, four-state        49 chains shift; no unknown after reset
+withdrawn, layout       pass at both levels
+======================  ======================================================
+
+The flat hold at FF (+1.3 ps) is 2.4 ps below sign-off's +3.7 ps, and the
+level means lie 48.6 ps apart against 23.9 ps in trial12, with r12's
+partition registers latest (``u_pipe0`` at 542.5 ps). Both still pass, and
+neither was traced further.
 
 The four pins are registers of burst-log FIFO 1 behind the clock gate of
 entry group 1. That gate's leaf nets carry 9 to 11 registers each, spread
