@@ -34,9 +34,9 @@ proc run {log args} {
 
 # Slews at the partitions' pins
 # The top's long nets give the partitions' inputs slews up to 180 ps, against
-# about 15 ps from the BUFx4 that the hand-off views assume, and the top's
-# checks into the partitions then read up to 37 ps optimistic at SS. The
-# clock pin takes the top's own slew here.
+# 12.8 ps (SS, at evt3_valid in r14) from the BUFx4 that the hand-off views
+# assume, and the top's checks into the partitions then read up to 37 ps
+# optimistic at SS. The clock pin takes the top's own slew here.
 set pins_file $context_dir/pins_$corner.sdc
 run $log_dir/context_${corner}_pins.log \
   MODE=func CORNER=$corner CONTEXT_FILE=$pins_file FLAT_DIR=$context_dir/flat_$corner \
