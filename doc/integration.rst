@@ -379,8 +379,11 @@ listed misses (``runs/views_release_1_1.rst``):
   that wire's 26.7 fF on the pin, which a reader's driver then drives as a
   lumped load. Hold into the first scan flop reads 9.9 ps optimistic at SS
   (8.0 at TT, 6.6 at FF). ``scan_in[1]`` to ``scan_in[8]`` carry 10.7 to
-  26.0 fF at their pins and were not compared, so a chip should keep 10 ps
-  of extra hold margin on ``scan_in[0]`` to ``scan_in[8]``.
+  26.0 fF at their pins, and a comparison over every scan input on r14's
+  files read their hold up to 10.4 ps optimistic at SS (``scan_in[2]``),
+  10.3 ps (``scan_in[4]``) and 5.2 ps (``scan_in[8]``), and the other 40
+  inputs within 1.6 ps (``runs/views_scan_inputs_r14.rst``). A chip should
+  keep 12 ps of extra hold margin on ``scan_in[0]`` to ``scan_in[8]``.
 
 Partition views
 ~~~~~~~~~~~~~~~

@@ -88,9 +88,12 @@ Open (none is in `signoff/pending`, which is empty):
 - `scan_in[0]` reads hold 9.9 ps optimistic at SS from the slice's views (8.0
   at TT, 6.6 at FF): its first buffer lies far from the pin, and the view
   puts that wire's 26.7 fF on the pin as a lumped load on the reader's
-  driver. `scan_in[1]` to `scan_in[8]` carry 10.7 to 26.0 fF there and were
-  not compared. A buffer at the pin in the top's layout would cure it; the
-  comparison lists the path as a miss
+  driver. The comparison lists the path as a miss. A probe over all 49
+  scan inputs on r14's files found `scan_in[2]`, `scan_in[4]` and
+  `scan_in[8]` (25 to 17 fF) also missing, by up to 10.4 ps of hold at SS,
+  and the other inputs within 1.6 ps; `make signoff` compares neither of
+  those three (`runs/views_scan_inputs_r14.rst`). A buffer at each of pipe
+  0's scan pins in the top's layout would cure it
 - `hresetn`'s crossing bound into the core domain reads 29.8 to 35.5 ps optimistic
   from the slice's views, which cannot carry a bound that ignores clock
   latency; it stays in the comparison as a listed miss
