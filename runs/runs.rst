@@ -106,6 +106,14 @@ qtm_slice   4093ea5    cts     met         0           +5.7       \-        \-  
 qtm_slice   4093ea5    route   -17.3       -138.0      +6.3       0         0      \-        make_signoff_r14
 qtm_slice   4093ea5    eco     +5.3        \-          -12.5      0         0      \-        make_signoff_r14
 qtm_slice   4093ea5    final   +5.4        0           +3.0       0         0      \-        make_signoff_r14
+qtm_pipe    6837054    cts     -2.0        -4.6        -6.5       \-        \-     \-        make_signoff_r15
+qtm_pipe    6837054    route   -1.1        -1.1        +2.8       0         0      \-        make_signoff_r15
+qtm_pipe    6837054    eco     +2.3        \-          +3.0       0         0      \-        make_signoff_r15
+qtm_pipe    6837054    final   +4.9        0           +2.0       0         0      \-        make_signoff_r15
+qtm_slice   6837054    cts     met         0           +5.7       \-        \-     \-        make_signoff_r15
+qtm_slice   6837054    route   -17.3       -138.0      +6.3       0         0      \-        make_signoff_r15
+qtm_slice   6837054    eco     +5.3        \-          -12.5      0         0      \-        make_signoff_r15
+qtm_slice   6837054    final   +5.4        0           +3.0       0         0      \-        make_signoff_r15
 ==========  =========  ======  ==========  ==========  =========  ========  =====  ========  =========================
 
 Hold, read at the same points (worst of SS and FF): the partition -5.3 ps
@@ -180,9 +188,13 @@ is ``make signoff`` from a clean clone at bdebb73 with 12 threads, read as
 r12's. Both final rows are full sign-off runs, SIGNOFF PASS and recorded.
 
 Run r14 (``make_signoff_r14``) is ``make signoff`` from a clean clone at
-4093ea5 with 12 threads, release 1.1, read as r13's. Its stages ran from
+4093ea5 with 12 threads, the first run of release 1.1, read as r13's. Its stages ran from
 release 1.0's scripts, but the partition's detailed placement did not
 repeat r13's exactly, so every later row differs a little. Both final rows
 are full sign-off runs, SIGNOFF PASS and recorded, the top's with the
 partition views of ``make context``. The timing views were studied on a copy
 of r13's final files (``views_release_1_1``), which added no rows.
+
+Run r15 (``make_signoff_r15``) is ``make signoff`` from a clean clone at
+6837054 with 12 threads, read as r14's, and passed all 35 items. Its
+databases equal r14's up to the tree, and its sign-off figures equal r14's.

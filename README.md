@@ -16,20 +16,21 @@ Tcl flow under make.
 
 The top `qtm_slice` after detailed routing and fill in r14, with its four
 partitions (above). The routed partition is in `runs/qtm_pipe_final.png`.
+r15 repeats r14's top database byte for byte and the partition's up to the
+tree, differing there only in routing detail.
 
-Both levels are signed off from one run. r14 is `make signoff
-THREADS=12 SIGNOFF_FLAGS=--record` from a clean clone at 4093ea5 with an
-empty build folder. It built both levels in 3 hours 25 minutes and ended
-`signoff: 32 passed, 3 failed` after 4 hours. Both sign-off runs read
+Both levels are signed off from one run. r15 is `make signoff
+THREADS=12 SIGNOFF_FLAGS=--record` from a clean clone at 6837054 with an
+empty build folder, and it ended `signoff: 35 passed, 0 failed` after 4
+hours 54 minutes (`runs/make_signoff_r15.rst`). Both sign-off runs read
 SIGNOFF PASS and are recorded in `runs/signoff.csv`, and the release runs
 (`signoff run --release`) of both levels followed on the same databases and
-read SIGNOFF PASS. The three failed items are the slice's view comparisons
-in shift mode, all at one path: `scan_in[0]` reads hold up to 9.9 ps
-optimistic from the slice's views. It is listed since as a miss of the
-comparison, and the three items pass on r14's files with the list (`runs/make_signoff_r14.rst`).
-This is release 1.1 (see Release 1.1 below), with that miss open. Its
-layouts come from release 1.0's scripts and constraints. Every figure in
-this README comes from r14 unless it names another run.
+read SIGNOFF PASS. This is release 1.1 (see Release 1.1 below). Its
+layouts come from release 1.0's scripts and constraints. r14, the first
+run at 4093ea5, gave the same sign-off figures and failed three view
+comparisons at `scan_in[0]`, which has been a listed miss since
+(`runs/make_signoff_r14.rst`). Every figure in this README comes from r15
+unless it names another run, and each equals r14's.
 
 Closed:
 - the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the
@@ -51,7 +52,7 @@ Closed:
 - the partition `qtm_pipe`: SIGNOFF PASS with setup +4.9 ps and hold +2.0 ps,
   VSS drop 0.325% against 0.4%, every clock, electrical, DRC, LVS (by metal
   trace), equivalence, gate-level and mutant check passing
-  (`runs/make_signoff_r14.rst`, `runs/pipe_clock_tree.rst`)
+  (`runs/make_signoff_r15.rst`, `runs/pipe_clock_tree.rst`)
 - the top `qtm_slice`: SIGNOFF PASS with setup +5.4 ps and hold +3.0 ps,
   clock-pin slew 33.0 ps at TT against 60 (r12 missed it with 61.7 ps, and
   the tree stage now moves leaf buffers to their registers), IR drop 1.29%
@@ -74,9 +75,6 @@ Closed:
 - CI (`make check`, which ends with `check: 5 passed, 0 failed`)
 
 Open (none is in `signoff/pending`, which is empty):
-- a `make signoff` from a clean clone that passes all 35 items: r14 ended
-  with 32, and its three failures pass with the list of misses that was
-  added after it, but no run has gone through at this commit
 - the ECO's reroute: after an ECO change both levels route every wire again
   from the global routes (41 minutes for the partition and 45 for the top in
   r14, at 12 threads). Routing only the changed nets took 9.5 minutes a
@@ -101,7 +99,7 @@ Open (none is in `signoff/pending`, which is empty):
 - the checks of the hand-off views are single numbers taken at a BUFx4's
   slew on each pin; the top's sign-off reads views with check tables over
   the slew, but the hand-off set has none
-- the top's port-register skew at SS is 31.1 ps against 45.5 in r14, where
+- the top's port-register skew at SS is 31.1 ps against 45.5 in r14 and r15, where
   r13 had 44.0 ps; its latest register is again in burst-log FIFO 1, which
   the placer puts in two halves (116 um apart in r13), giving its gated
   trees a third level. Splitting its entry gates should gain 40 to 50 ps and
@@ -112,9 +110,9 @@ Open (none is in `signoff/pending`, which is empty):
 
 ## Targets and results
 
-All figures come from r14, `make signoff` at 4093ea5 (`runs/make_signoff_r14.rst`):
-sign-off figures from each level's recorded run, flat figures from the
-project's own scripts in the same run. Paths through the macros rest on
+All figures come from r15, `make signoff` at 6837054 (`runs/make_signoff_r15.rst`),
+and equal r14's. Sign-off figures come from each level's recorded run, flat
+figures from the project's own scripts in the same run. Paths through the macros rest on
 their typical-only views with a 10% derate and are estimates.
 
 | target | limit | qtm_pipe | qtm_slice | source |
@@ -143,17 +141,18 @@ their typical-only views with a 10% derate and are estimates.
 
 ## Release 1.1
 
-Release 1.1 is r14: `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from
-a clean clone at 4093ea5, with `build/` empty (`runs/make_signoff_r14.rst`).
-It changes the timing views and their checks only. The commits after
-4093ea5 change documents, the record, the layout pictures and the list of
-the comparison's known misses (`tests/cases/views/listed_misses.txt`). The
-RTL, constraints, layout stages and limits are release 1.0's, and the
-layouts were rebuilt
-from the same inputs. They do not equal r13's byte for byte, since the
-partition's detailed placement ended 0.2 um of wire longer, so every later
-stage and figure moved a little (setup +4.9 and +5.4 ps, hold +2.0 and
-+3.0 ps, against r13's +6.8, +5.8, +1.7 and +2.5 ps).
+Release 1.1 is r15: `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from
+a clean clone at 6837054, with `build/` empty, which passed all 35 items
+(`runs/make_signoff_r15.rst`). It changes the timing views and their checks
+only. The commits after 4093ea5, where r14 ran first, add documents, the
+list of the comparison's known misses (`tests/cases/views/listed_misses.txt`)
+and a corrected comment, and those after 6837054 only documents. The RTL,
+constraints, layout stages and limits are release 1.0's, and the layouts
+were rebuilt from the same inputs. They do not equal r13's byte for byte,
+since r14's partition placement ended 0.2 um of wire longer with equal stage
+stamps, for a cause not found, so every later stage and figure moved a
+little (setup +4.9 and +5.4 ps, hold +2.0 and +3.0 ps, against r13's +6.8,
++5.8, +1.7 and +2.5 ps). r15 then gave r14's figures exactly.
 
 What changed:
 - each level's hand-off set has a setup and a hold view per corner, read
@@ -168,8 +167,8 @@ What changed:
   partition's `views`, up to 50.1 ps optimistic at SS, and both sign-off
   runs were recorded again
 
-Worst difference of the views against flat timing in r14, view less flat
-in ps (positive reads optimistic), over both modes:
+Worst difference of the views against flat timing in r15 (and r14), view
+less flat in ps (positive reads optimistic), over both modes:
 
 | views | check | SS | TT | FF |
 |---|---|---|---|---|
@@ -185,10 +184,13 @@ Release 1.0's single view per corner fails the partition's hold comparison
 at every compared output, by 52.5 to 71.5 ps at SS, which `make signoff`
 keeps as a failing case. r14's run ended with three failed items, the
 slice's shift comparisons at `scan_in[0]`. The path was then listed as a
-miss, and with the list the three comparisons pass on r14's files.
+miss, and r15 passed every item with the list. A probe over all 49 scan
+inputs found `scan_in[2]`, `scan_in[4]` and `scan_in[8]` missing in the same
+way, and they are not in the comparison (`runs/views_scan_inputs_r14.rst`).
 
 Open at the release: the two listed misses of the slice's views
-(`scan_in[0]`'s lumped pin wire and `hresetn`'s crossing bound), the hand-off
+(`scan_in[0]`'s lumped pin wire and `hresetn`'s crossing bound) and the
+same pin wire at `scan_in[2]`, `scan_in[4]` and `scan_in[8]`, the hand-off
 views' single checks at a BUFx4's slew, the ECO's full reroute, FIFO 1's
 split placement behind the top's port-register skew (31.1 ps in r14, 44.0
 in r13, fix traced and not run), the estimates through the typical-only
