@@ -84,9 +84,13 @@ The release runs
 ``signoff run signoff/NAME.toml --release`` ran on r15's databases, each
 into a folder of its own, while the rest of ``make signoff`` was running.
 The partition's reads SIGNOFF PASS with 29 checks (DRC on 36 of 135
-windows, record 18 of 18). The top's had passed every check up to its
-gate-level simulation when this record was first written, with DRC still
-running.
+windows, record 18 of 18). The top's reads SIGNOFF PASS with 30 checks, the
+levels check reading the partition's run and the record check comparing 19
+figures with the recorded run. Its DRC deck ran on 130 of the top's 648
+windows, and other windows were not checked::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS qtm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 What was not run
 ----------------
