@@ -264,11 +264,10 @@ R + 1 + 4,096  First epoch flip in counter mode after reset
 =============  ==============================================================
 
 Events presented before R + 134 are ignored and not counted, so the buffer
-managers' first counted event comes about 122 ns after the release. The AHB
-slave answers ERROR while the core is in reset and for two ``hclk`` edges
-after. With ``test_mode`` high, ``core_rst_n`` bypasses the synchroniser and
-resets the core registers directly. ``test_mode`` and ``scan_en`` must be
-held low in functional operation.
+managers' first counted event comes about 122 ns after the release. With
+``test_mode`` high, ``core_rst_n`` bypasses the synchroniser and resets the
+core registers directly. ``test_mode`` and ``scan_en`` must be held low in
+functional operation.
 
 Supplies and power grid
 -----------------------
@@ -327,8 +326,9 @@ In r13 the slice held 17,306 scan flops, and release 1.2 adds three, so
 the longest chain is 372 against the specification's 400. The shift mode holds ``scan_en`` and
 ``test_mode`` at 1
 and runs both clocks at 10 ns, chain 48 on ``hclk`` and the rest on
-``core_clk``, shifting on the rising edge. ``test_mode`` opens every clock
-gate and bypasses the core reset synchroniser. The ASAP7 scan flop has only
+``core_clk``, shifting on the rising edge. ``scan_en`` opens every clock
+gate. ``test_mode`` opens the partitions' gates as well, but none of the
+top's, and bypasses the core reset synchroniser. The ASAP7 scan flop has only
 an inverted output, and each flop's SI takes the QN of the flop before it,
 so the bits of a chain alternate in polarity. The tester reads the value of
 each flop from its position in the chain. The shift simulation (``make

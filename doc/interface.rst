@@ -51,6 +51,12 @@ scan_in           in     49      Scan chain inputs
 scan_out          out    49      Scan chain outputs
 ================  =====  ======  ============================================================
 
+Only the nominal clock periods in the table are supported, since the slice is
+timed at them alone. The crossing between the clocks, for example, bounds its
+held address, write data and read data to one core period in each direction,
+and a much faster ``hclk`` is not covered by that bound. The reset lengths
+below are given in cycles of both clocks and hold at any ratio of the two.
+
 Scan chains 0 to 35 belong to the partitions, nine each (pipe k owns chains
 9k to 9k+8), and chains 36 to 48 to the slice's own logic. Chain 48 holds the
 ``hclk`` flops. Each chain holds the flops of one clock and starts and ends on
@@ -59,10 +65,16 @@ flops at scan insertion. Because the ASAP7 scan flop has only an inverted
 output, the bits of a chain alternate in polarity, and a tester reads the
 scan-out value of each flop from its position in the chain.
 
-With ``test_mode`` high, every clock gate is open and the core reset
-synchroniser is bypassed, so ``core_rst_n`` resets the core registers
-directly, without the two-edge delay of the synchroniser. ``test_mode`` and
-``scan_en`` must be low in functional operation.
+In the partitions ``scan_en`` or ``test_mode`` opens every clock gate, and at
+the top ``scan_en`` alone opens them. The top has 23 gates: four in the AHB
+front end, two in the register block, the epoch capture gate and the 16
+entry gates of the burst-log FIFOs. So with ``test_mode`` high and ``scan_en``
+low, registers behind the top's gates (EPOCH_TIME, the crossing's held
+address and data, the FIFO entries) load only when their own enables ask.
+``test_mode`` also bypasses the core reset synchroniser, so ``core_rst_n``
+resets the core registers directly, without the two-edge delay of the
+synchroniser. ``test_mode`` and ``scan_en`` must be low in functional
+operation.
 
 Resets
 ------
@@ -85,10 +97,14 @@ and not counted. Timer pulses are ignored while the core is in reset.
 
 A core reset alone returns everything on ``core_clk`` to its reset value: the
 live records are walked to zero again, the epoch number and all counters are
-0, the burst log is empty and both histogram halves are unreadable. While the
-core is in reset, and for two ``hclk`` edges after it has left, the AHB slave
-answers every transfer with ERROR. A transfer whose address phase comes in the
-first ``hclk`` cycle after ``core_rst_n`` rises therefore gets ERROR.
+0, the burst log is empty, and both histogram halves read zero and their
+stamps are not valid. While the core is in reset the AHB slave answers every
+transfer with ERROR and makes no access. The front end learns of the core
+reset through its own two-flop synchroniser, so an address phase at the first
+or second ``hclk`` edge after ``core_rst_n`` falls may get one or two OKAY wait
+states before its two ERROR cycles. At the end of the reset, address phases
+up to the second ``hclk`` edge after edge R + 1 get ERROR, and later ones are
+taken.
 
 An ``hresetn`` alone resets the AHB front end and the request and acknowledge
 of the crossing. The core's registers keep their values. A write whose data
@@ -191,7 +207,8 @@ number of snapshots (16 bits), the sum of their bursts (16 bits) and the sum of
 their watermarks (32 bits).
 
 The flip at edge f that starts epoch e + 1 clears half e mod 2 (it then reads
-zero), clears its stamp's valid bit and zeroes its checksum in the same cycle.
+zero), clears its stamp's valid bit (bits 30:0 keep the old epoch) and zeroes
+its checksum in the same cycle.
 When the last snapshot of epoch e has been counted, the stamp is set to e with
 its valid bit. The half then stays readable until the flip that starts epoch
 e + 3. Software reads the stamp before and after reading a half and takes the
@@ -229,17 +246,22 @@ Bits      Field
 ========  ==========
 
 SWEEP_CYCLES of a lane is the number of cycles from edge f to the edge at which
-the lane took the last snapshot of the epoch that f ended.
+the lane took the last snapshot of the epoch that f ended. While a sweep runs,
+it keeps the previous count until the sweep's last snapshot is taken.
 
 Burst log
 ---------
 
 A burst event is registered on arrival and enters its pipe's four-entry FIFO
-in the next cycle. A full FIFO drops the event and counts it in LOG_DROP of
-that pipe. The FIFOs are served round robin, one
-entry per cycle, into a ring of 256 entries. Entry n is the n-th entry written
-since reset, modulo 256. A ring that holds 256 unread entries takes no entry, so
-the FIFOs fill and further bursts are dropped and counted.
+in the next cycle. A burst that reaches a FIFO holding four entries is dropped
+and counted in LOG_DROP of that pipe, even when an entry leaves that FIFO on
+the same edge. The FIFOs are served round robin, one entry per cycle, into a
+ring of 256 entries. The arbiter serves the next non-empty FIFO after the one
+it served last, starting from FIFO 0 after reset. An entry whose event was
+sampled at edge n is written to the ring, and counted in LOG_WRITE, at edge
+n + 9 at the earliest. Entry n is the n-th entry written since reset, modulo
+256. A ring that holds 256 unread entries takes no entry, so the FIFOs fill
+and further bursts are dropped and counted.
 
 ===========  ======================
 Bits         Field
@@ -254,9 +276,12 @@ Bits         Field
 
 LOG_WRITE counts entries written, modulo 512. Software reads entries at its
 head index and then writes LOG_HEAD. LOG_UNREAD is LOG_WRITE minus LOG_HEAD,
-modulo 512, from 0 to 256. The level interrupt (IRQ bit 0) is pending while
-LOG_UNREAD is at or above a nonzero LOG_LEVEL. A write of 1 to IRQ bit 0 clears
-it. If the level is still reached, it is set again in the next cycle.
+modulo 512, from 0 to 256. The level interrupt (IRQ bit 0) is set at the edge
+after LOG_UNREAD reaches a nonzero LOG_LEVEL and stays set until a write of 1
+to IRQ bit 0 clears it. If the level is still reached, it is set again at the
+next edge. Take LOG_LEVEL at 1. One logged burst sets the bit, and it stays
+set after software has read the entry and written LOG_HEAD, so that LOG_UNREAD
+is 0 again, until software writes 1 to it.
 
 A burst whose event was sampled at edge n and that finds its FIFO full is
 counted in LOG_DROP at edge n + 8. In release 1.2 LOG_DROP holds at 0xFFFFFFFF
@@ -322,7 +347,7 @@ Address  Name            Access  Reset     Meaning
 =======  ==============  ======  ========  ============================================================
 0x0000   ID              RO      51540002  Block identifier (release 1.2, 51540001 in release 1.1)
 0x0004   CTRL            RW      2         Bit 0 timer mode, bit 1 irq_enable, bit 2 drop_enable (release 1.2, reset 0)
-0x0008   EPOCH_LEN       RW      4096      Bits 23:0, cycles between flips; a value below 2048 is stored as 2048
+0x0008   EPOCH_LEN       RW      4096      Bits 23:0, cycles between flips, at least 2048
 0x000C   EPOCH_NUM       RO      0         Flips since reset
 0x0010   EPOCH_TIME      RO      0         ``tmr_time`` at the last flip
 0x0014   EARLY_COUNT     RO      0         Timer pulses ignored as early
@@ -340,6 +365,9 @@ Address  Name            Access  Reset     Meaning
 0x2000   log entry       RO      \-        At 0x2000 + 8 n + 4 word, entry n = 0..255
 0x8000   histogram bin   RO      \-        At 0x8000 + 0x400 lane + 0x200 half + 8 bin + 4 word
 =======  ==============  ======  ========  ============================================================
+
+A write of EPOCH_LEN ignores bits 31:24 and stores a value of bits 23:0
+below 2048 as 2048, so a write of 0x01000000 reads back 2048.
 
 Word 0 of a histogram bin holds the count in bits 15:0 and the bursts sum in
 bits 31:16, word 1 the watermark sum. Word 0 of a log entry holds bits 31:0 of
@@ -371,9 +399,13 @@ Index  Name            Access  Reset     Meaning
 24+p   FALL[p]         RW      0         Bits 17:0, fall threshold of profile p
 =====  ==============  ======  ========  ============================================================
 
-Other indices read 0 and ignore writes. A debug read ends before the write's
-AHB transfer does. The export copy holds the record of the last flip until the
-queue's first event of the new epoch, and the live record after it.
+Other indices read 0 and ignore writes. STATUS bit 3 is set at the edge after
+the partition's flip register sets (edge f + 3) and cleared at the edge at
+which the sweep's last snapshot is taken. A debug read ends before the write's
+AHB transfer does. A DEBUG_QUEUE write during the reset walk is answered when
+the walk ends, and a queue at or above QUEUES reads the zero record. The export
+copy holds the record of the last flip until the queue's first event of the new
+epoch, and the live record after it.
 
 Where requests meet
 -------------------
@@ -387,12 +419,16 @@ Event and exporter on one queue                          The snapshot is the rec
 AHB read of a histogram half and the lane's update       The read waits for no update; the lane's link stalls for that cycle. A read of the half being filled returns a partial count, and its stamp is not valid
 Log write and AHB read of one log bank                   The read waits at most one cycle
 Profile write and an event of that group                 Order free
+HIST_SHIFT write during a sweep                          The snapshot at which the new shift starts is free, and each snapshot is binned with one shift
 Timer pulse less than 2,048 cycles after the last flip   Ignored and counted in EARLY_COUNT
+CTRL or EPOCH_LEN write and a timer pulse or expiry      Either may take effect first, and flips stay at least 2,048 cycles apart
 Event on a queue at or above QUEUES                      Dropped and counted in DROP_COUNT
 Depth beyond 0 or 262,143                                Saturated and counted in SAT_COUNT
 Burst into a full FIFO, or a full ring                   Dropped and counted in LOG_DROP, which holds at 0xFFFFFFFF (release 1.2)
 Drop counted at the edge of a write of 1 to IRQ bit 1    IRQ bit 1 stays set (release 1.2)
 Parity failure in the update pipeline                    Counted, written back with both parity bits inverted, flagged in every snapshot until reset
+PARITY_INJECT on a record that has failed                Bit 62 is inverted once more, so bit 63 alone stays wrong and the record stays flagged. DEBUG_HIGH shows both bits
+PARITY_INJECT write and the events in flight             Exactly one record takes the inject, and which one is free
 Event that forwards from an event ahead on its queue     Takes that event's parity flag and ignores the macro read, which may collide with a write. It is not counted in PARITY_COUNT. A record written under PARITY_INJECT carries a set flag
 AHB transfer while the core is in reset                  ERROR
 =======================================================  ====================================================================
@@ -480,6 +516,8 @@ cfg_done        out    1      One-cycle answer to each request
 cfg_rdata       out    32     Read data, valid with cfg_done
 ==============  =====  =====  ============================================================
 
-``bst_valid`` rises in the cycle after the record write that raised it, so the
-slice stamps it with ``tmr_time`` of the write edge. A request on ``cfg_valid``
-comes only after the previous one has been answered.
+``bst_valid`` is loaded on the edge of the record write that raised it (n + 5
+for an event sampled at n), so the slice stamps it with ``tmr_time`` of the
+write edge. While ``exp_ready`` is low, ``exp_valid`` and the fields hold until
+the snapshot is taken. A request on ``cfg_valid`` comes only after the previous
+one has been answered.

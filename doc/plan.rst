@@ -331,8 +331,8 @@ Burst log
 
 A burst event from a partition carries the queue, the depth after the event
 and the epoch tag. The top registers it on arrival, stamps it with
-``tmr_time`` of the record's write edge (``bst_valid`` rises in the cycle
-after that edge) and puts it in its pipe's four-entry FIFO in the next cycle.
+``tmr_time`` of the record's write edge (``bst_valid`` is loaded on that
+edge) and puts it in its pipe's four-entry FIFO in the next cycle.
 The burst outputs of pipes 2 and 3 cross column A to reach the top column,
 about 160 um with no row for a repeater on the way, so no logic may sit
 between the partition pin and the first register. With the FIFO's clock-gate
@@ -349,9 +349,11 @@ entries accepts no write, and old entries are never overwritten. If software
 stops reading and the ring fills, the next burst of pipe 2 waits in FIFO 2,
 and once that FIFO holds four entries further bursts of pipe 2 are dropped and
 counted in ``LOG_DROP[2]``. When software advances ``LOG_HEAD``, the FIFOs
-drain into the ring in order. ``irq_burst`` is pending while ``LOG_UNREAD`` is
-at or above a nonzero ``LOG_LEVEL``. A write of 1 to ``IRQ`` bit 0 clears it,
-and it is set again in the next cycle if the level is still reached.
+drain into the ring in order. ``IRQ`` bit 0 is set at the edge after
+``LOG_UNREAD`` reaches a nonzero ``LOG_LEVEL`` and stays set, even when
+software has since consumed the entries, until a write of 1 clears it. It
+is set again at the next edge if the level is still reached. ``irq_burst``
+is loaded from it while ``CTRL.irq_enable`` is set.
 
 AHB-Lite slave and resets
 -------------------------
@@ -378,8 +380,9 @@ all four partitions leave reset on the same edge. The front end uses
 and a transfer in the first ``hclk`` cycle after it rises is taken. Each reset
 is also synchronised into the other domain. The request, the acknowledge and
 their synchronisers are held in reset while either reset is asserted, and the
-slave answers ERROR while the core is in reset and for two ``hclk`` edges
-after.
+slave answers ERROR while the core is in reset, as the front end sees it
+through its synchroniser. The Karun-QTM interface, section Resets, gives the
+edges.
 
 The held address, write data and read data have no reset and change only when
 a new transfer loads them, because a reset of one side must not change data
