@@ -189,6 +189,9 @@ $(ITEM_DIR)/%.result: FORCE
 
 $(call item_results,$(PIPE_ITEMS)): $(BUILD)/qtm_pipe/$(LAST_PRODUCT)
 $(call item_results,$(SLICE_ITEMS)): $(ECO_DIR)/$(LAST_PRODUCT)
+# Each item's make builds nothing that this make builds too: the patched
+# sources are written here, once, before the four-state item reads them.
+$(call item_results,four-state): $(ECO_SRC)/applied
 $(call item_results,signoff-qtm_slice_eco $(FLAT_ITEMS)): $(call item_results,signoff-qtm_pipe)
 $(call item_results,$(FLAT_ITEMS)): $(call item_results,signoff-qtm_slice_eco)
 
