@@ -893,7 +893,8 @@ Run                     What it checks
 ======================  ==========================================================================
 ``test=workload``       Four events per cycle on all pipes over several 4,096-cycle epochs in
                         timer mode, against the model. Its activity gives the power figures.
-``test=flip``           Counter and timer modes, early pulses, epoch number, time and latency.
+``test=flip``           Counter and timer modes, early pulses, epoch number, time and latency,
+                        and EPOCH_LEN writes below 2,048 and with bits above 23 set.
 ``test=rehit``          Events on one queue at every distance 1 to 6, in and across banks.
 ``test=sweep``          The worst-case first-touch pattern with AHB reads of the lane's bank.
 ``test=hist``           Histogram reads across a flip, and the stamp cleared by that flip.
@@ -904,7 +905,9 @@ Run                     What it checks
 ``test=ahb``            Protocol, ERROR cases, second-word reads and the pipe registers.
 ``test=log``            Log entries, FIFO drops, the full ring, unread count and interrupt.
 ``test=parity``         Injected errors, and events 4 cycles apart that must not be flagged.
-``test=saturation``     Depth saturation at both ends, bursts at 31, first burst after reset.
+``test=saturation``     Depth saturation at both ends, bursts at 31, first burst after reset,
+                        and a clean macro word with depth and peak bits 13:0 set, which must
+                        pass its parity check.
 ======================  ==========================================================================
 
 The runs print four figures, which sign-off holds to the requirements:

@@ -444,7 +444,7 @@ diff -ruN a/tb/qtm_slice_tb.sv b/tb/qtm_slice_tb.sv
    task automatic set_hist_shift(input int shift);
      sb.set_hist_shift(shift);
    endtask
-@@ -950,9 +993,9 @@
+@@ -952,9 +995,9 @@
      write_reg(ADDR_LOG_LEVEL, 0);
      write_reg(ADDR_LOG_HEAD, 32'hFFFF_FE00);
      expect_reg(ADDR_LOG_HEAD, 0, "LOG_HEAD bits 8:0");
@@ -457,7 +457,7 @@ diff -ruN a/tb/qtm_slice_tb.sv b/tb/qtm_slice_tb.sv
      write_reg(ADDR_EPOCH_LEN, 32'hFFFF_FFFF);
      expect_reg(ADDR_EPOCH_LEN, 32'hFF_FFFF, "EPOCH_LEN bits 23:0");
      set_epoch_len(8192);
-@@ -963,7 +1006,7 @@
+@@ -965,7 +1008,7 @@
      set_profile(2, 5, RISE_RESET, 0);
      write_pipe(1, DEBUG_QUEUE, 32'hFFFF_FE05);
      expect_reg(pipe_address(1, DEBUG_QUEUE), 5, "DEBUG_QUEUE bits 8:0");
@@ -466,7 +466,7 @@ diff -ruN a/tb/qtm_slice_tb.sv b/tb/qtm_slice_tb.sv
      expect_reg(ADDR_IRQ, 0, "IRQ with nothing pending");
  
      // refused transfers
-@@ -987,8 +1030,10 @@
+@@ -989,8 +1032,10 @@
      expect_reg(ADDR_CTRL, 2, "CTRL after refused writes");
  
      // read-only registers ignore writes
@@ -478,7 +478,7 @@ diff -ruN a/tb/qtm_slice_tb.sv b/tb/qtm_slice_tb.sv
                    pipe_address(1, STATUS), pipe_address(1, DROP_COUNT), pipe_address(1, SAT_COUNT),
                    pipe_address(1, PARITY_COUNT), pipe_address(1, FLIP_COUNT), pipe_address(1, DEBUG_LOW),
                    pipe_address(1, DEBUG_HIGH), pipe_address(2, 9), pipe_address(2, 12), pipe_address(2, 15),
-@@ -998,6 +1043,7 @@
+@@ -1000,6 +1045,7 @@
        write_reg(read_only[i], ~previous);
        expect_reg(read_only[i], previous, "read-only register after a write");
      end
@@ -486,7 +486,7 @@ diff -ruN a/tb/qtm_slice_tb.sv b/tb/qtm_slice_tb.sv
  
      // IDLE and BUSY
      begin
-@@ -1128,7 +1174,7 @@
+@@ -1130,7 +1176,7 @@
      realtime release_time;
      realtime offset = 0.1 + 0.08 * step;
  
@@ -495,7 +495,7 @@ diff -ruN a/tb/qtm_slice_tb.sv b/tb/qtm_slice_tb.sv
      for (int k = 0; k < PIPES; k++) begin
        others.push_back(pipe_address(k, RISE + 7));
        others.push_back(pipe_address(k, FALL + 7));
-@@ -1271,6 +1317,7 @@
+@@ -1273,6 +1319,7 @@
      // test_mode is high from inside the reset until edge R + 1 has loaded the
      // synchroniser, so the partitions never run with their clock gates forced on.
      set_timer_mode(1);
@@ -503,7 +503,7 @@ diff -ruN a/tb/qtm_slice_tb.sv b/tb/qtm_slice_tb.sv
      assert_core_reset();
      schedule_pulse(edge_count + 4, 2);
      schedule_pulse(edge_count + 12, 12);
-@@ -1288,6 +1335,7 @@
+@@ -1290,6 +1337,7 @@
      wait_edge(release_edge + WALK_EDGES + 8);
      check_epoch_registers();
      expect_reg(ADDR_CTRL, 2, "CTRL after a core reset in timer mode");
@@ -511,7 +511,7 @@ diff -ruN a/tb/qtm_slice_tb.sv b/tb/qtm_slice_tb.sv
  
      for (int k = 0; k < PIPES; k++) begin
        for (int bank = 0; bank < 4; bank++) check_record(k, stale_queue(k, bank));
-@@ -1313,8 +1361,25 @@
+@@ -1315,8 +1363,25 @@
      check_epoch_registers();
    endtask
  
@@ -537,7 +537,7 @@ diff -ruN a/tb/qtm_slice_tb.sv b/tb/qtm_slice_tb.sv
      if (use_core) check_walk_after_reset(use_ahb);
      random_traffic(85, 200, 447, -20, 24);
      set_epoch_len(2048);
-@@ -1360,6 +1425,13 @@
+@@ -1362,6 +1427,13 @@
      if (irq_burst !== level) fail($sformatf("irq_burst %0b, expected %0b: %s", irq_burst, level, what));
    endtask
  
@@ -551,7 +551,7 @@ diff -ruN a/tb/qtm_slice_tb.sv b/tb/qtm_slice_tb.sv
    // While all four FIFOs hold bursts the ring takes one a cycle from each in
    // turn, and after the last burst it takes the 3 or 4 left in each full FIFO.
    // The range allows one more either way for a FIFO that refills as it is served.
-@@ -1384,6 +1456,98 @@
+@@ -1386,6 +1458,98 @@
      end
    endtask
  
@@ -650,7 +650,7 @@ diff -ruN a/tb/qtm_slice_tb.sv b/tb/qtm_slice_tb.sv
    // burst log
    task automatic test_log();
      bit [31:0] written;
-@@ -1445,12 +1609,23 @@
+@@ -1447,12 +1611,23 @@
      expect_reg(ADDR_LOG_UNREAD, 256, "LOG_UNREAD with a full ring");
      read_reg(ADDR_LOG_WRITE, written);
      check_value("LOG_WRITE with a full ring", (sb.log_head + 256) % 512, written);
@@ -676,7 +676,7 @@ diff -ruN a/tb/qtm_slice_tb.sv b/tb/qtm_slice_tb.sv
      drain_log(1, 100);
      wait_cycles(40);
      drain_log(1);
-@@ -1745,6 +1920,8 @@
+@@ -1756,6 +1931,8 @@
      error_first = 0;
      hreset_request = 0;
      burst_spacing = 6;

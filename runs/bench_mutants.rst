@@ -189,3 +189,48 @@ a read``. Sign-off runs an ``[[extra_bench]]`` in the mutant and coverage
 checks but not at a release, where the partition's control figure stays at 17
 of 20 (85%, bar 70). Coverage, gate-level simulation and a release run were
 not part of this round.
+
+Two one-line faults outside the draw
+------------------------------------
+
+Two hand-made faults, each one line of the RTL, passed every run of the bench
+in all three configurations (``signoff run signoff/NAME.toml --only
+design,bench`` for ``qtm_slice_eco``, ``qtm_slice`` and ``qtm_pipe``, each in
+a scratch copy of the project at cee5e78 with the fault in ``rtl/``). Both
+show at the slice's ports. The faults are in ``tests/cases/mutants``.
+
+=================================  ===============================================  ==================================================
+Fault                              What it does                                     Test added
+=================================  ===============================================  ==================================================
+``epoch_len_bit24.patch``          EPOCH_LEN takes bit 24 into the test for a       flip: a write of 0x01000000 (bits 23:11 clear,
+(``qtm_slice_regs.sv``)            length below 2,048, so a write with bits 23:11   bit 24 set) must read back 2048, before the
+                                   clear and bit 24 set stores bits 23:0            write of 100 that the run already made
+``parity_span_bit30.patch``        The macro word's parity check of bit 62 leaves   saturation: queue 222 of pipe 2 climbs to 16,383
+(``qtm_pipe_update.sv``)           out bit 30 (peak bit 12), so a clean record      in events six cycles apart, each reading the
+                                   with peak bit 12 set fails its check             macro word, and takes one more event; its record
+                                                                                    and PARITY_COUNT are then read
+=================================  ===============================================  ==================================================
+
+Before the tests, no run showed a clean record read from the macro with
+peak bit 12 set: the saturation ramp on queue 5 forwards every event from the
+one a cycle ahead, and the parity run's records stay far below a depth of
+4,096. The flip run's EPOCH_LEN writes of 100 and 0x01000C00 each give one
+length under both forms of the test.
+
+With the tests (bench of this change, RTL unchanged), the same three
+configurations passed their bench on the project's RTL and failed it with
+each fault, in one run each:
+
+=====================  ===================  ====================================================================
+Fault                  Run that fails       First mismatches, ``qtm_slice_eco``
+=====================  ===================  ====================================================================
+epoch_len_bit24        ``test=flip``        ``EPOCH_LEN (0x0008): expected 0x800 seen 0x0``
+parity_span_bit30      ``test=saturation``  ``HIST_CHECKSUM lane 2 epoch 0``, then ``export copy of pipe 2
+                                            queue 222: expected 0x80000000fffc3ffe seen 0x40000000fffc3ffe``
+                                            and ``PARITY_COUNT pipe 2 (0x1210): expected 0x0 seen 0xc4``
+=====================  ===================  ====================================================================
+
+The partition's configuration fails in the same runs, since its bench is the
+slice's. Its own bench (``qtm_pipe_tb``) was not given a test for either
+fault. The added runs' simulation time is within sign-off's 40 s for all
+runs (9.3 s for the twelve runs of ``qtm_slice_eco``, ``rtl_simulation_s``).

@@ -673,7 +673,9 @@ module qtm_slice_tb;
     check_epoch_registers();
     check_pipe_counters();
 
-    // below the minimum, stored as 2048
+    // below the minimum, stored as 2048: bits 23:11 clear with bit 24 set,
+    // which the write ignores, and then a small length
+    set_epoch_len(32'h0100_0000);
     set_epoch_len(100);
     f[1] = f[0] + 2048;
     check_value("flip after EPOCH_LEN 100", f[1], model.next_flip());
@@ -1658,6 +1660,14 @@ module qtm_slice_tb;
       schedule(n0 + 8 * c + 3, 1, 301, (c % 2) ? 63 : -64);
     end
 
+    // A clean record read from the macro with the high bits of the lower parity
+    // span in use: pipe 2's queue 222 climbs to 16,383 in steps six cycles
+    // apart, so that each event reads the word that the one before wrote, and
+    // then takes one more event. Depth and peak bits 13:0 are all set.
+    for (int c = 0; c < 260; c++) schedule(n0 + 400 + 6 * c, 2, 222, 63);
+    schedule(n0 + 400 + 6 * 260, 2, 222, 3);
+    schedule(n0 + 400 + 6 * 261 + 20, 2, 222, -1);
+
     check_epoch(0);
 
     // debug reads that meet the ramp's writes, with every field's high bits in use
@@ -1675,6 +1685,7 @@ module qtm_slice_tb;
     check_record(0, 5);
     for (int k = 0; k < PIPES; k++) check_record(k, 70);
     check_record(3, 130);
+    check_record(2, 222);
     check_epoch(2);
     quiesce();
     check_record(0, 5);
