@@ -217,7 +217,7 @@ one a cycle ahead, and the parity run's records stay far below a depth of
 4,096. The flip run's EPOCH_LEN writes of 100 and 0x01000C00 each give one
 length under both forms of the test.
 
-With the tests (bench of this change, RTL unchanged), the same three
+With the tests (bench at 1d89fa3, RTL unchanged), the same three
 configurations passed their bench on the project's RTL and failed it with
 each fault, in one run each:
 

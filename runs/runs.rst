@@ -139,6 +139,8 @@ qtm_slice   16a1d39    eco     +5.3        \-          -12.5      0         0   
 qtm_slice   86da859    place   +6.7        \-          +5.7       \-        \-     \-        make_signoff_r18
 qtm_slice   86da859    route   +6.3        0           +3.4       0         0      \-        make_signoff_r18
 qtm_slice   86da859    final   +6.3        0           +3.4       0         0      3,941     make_signoff_r18
+qtm_pipe    1d89fa3    final   +6.8        0           +1.7       0         0      \-        make_signoff_r19
+qtm_slice   1d89fa3    final   +5.2        0           +3.3       0         0      3,944     make_signoff_r19
 ==========  =========  ======  ==========  ==========  =========  ========  =====  ========  =========================
 
 Hold, read at the same points (worst of SS and FF): the partition -5.3 ps
@@ -250,3 +252,10 @@ its ECO stages, and passed all 35 items; it is release 1.2. Its ``qtm_pipe``
 and release 1.1 ``qtm_slice`` rows are those of its rebuild of release 1.1,
 and its final ``qtm_slice`` row is the ECO'd top's sign-off run.
 
+Run r19 (``make_signoff_r19``) is ``make signoff`` from a clean clone at
+1d89fa3 with 12 threads on an ``AMD EPYC`` host under Debian 13, without
+``--record``. Its partition placement ended at 141,287.5 um, as r13's, the
+partition read r13's sign-off figures, and release 1.1's top was rebuilt
+unlike r18's; its rows are the two sign-off runs. It passed 34 of 35 items: the
+ECO'd top failed ``frozen`` and the ``cells_removed`` goal, since its sweep
+removed 581 cells of the rebuilt top where r18's removed 585.

@@ -32,6 +32,16 @@ ECO'd top's sign-off runs read SIGNOFF PASS and are recorded in
 the release runs (`signoff run --release`) of both levels followed on the
 same databases and read SIGNOFF PASS.
 
+r19 (`runs/make_signoff_r19.rst`) is the same command, without
+`--record`, from a clean clone at 1d89fa3 on a new host (Debian 13). It
+ran through every item and ended `signoff: 34 passed, 1 failed`: the
+partition read SIGNOFF PASS, but release 1.1's top was rebuilt unlike
+r18's, and the ECO'd top failed `frozen` and the `cells_removed` goal (581
+against at least 585), which name r18's base (see Open). Release 1.2
+stays r18's. The commits after 4a23dd5 change `make signoff`'s item
+order (cee5e78), the bench and the patch's line numbers (1d89fa3), and
+documents; the RTL and the stage scripts are r18's.
+
 Release 1.1 is r15 at 6837054 (see Release 1.1 below); r18 rebuilt its
 partition with the same sign-off figures. Figures in this README come from
 r15 unless they name another run; the top's release 1.2 figures come from
@@ -47,7 +57,10 @@ Closed:
   testbenches; coverage 100% of lines and branches in the partition and
   99.8% and 99.7% at the top, held in CI; mutants at their bars at both
   levels, with every survivor answered by a test or a reason
-  (`runs/bench_mutants.rst`)
+  (`runs/bench_mutants.rst`); two hand-made one-line faults (EPOCH_LEN's
+  minimum test taking bit 24, and bit 62's parity check leaving out bit 30)
+  that passed every run now fail the flip and saturation runs
+  (`tests/cases/mutants`, same record)
 - the partition's own bench at its ports compares every exported snapshot's
   depth and peak with the model at the flip (2,560 a run,
   `runs/bench_snapshot_monitor.rst`)
@@ -86,6 +99,17 @@ Closed:
 - CI (`make check`, which ends with `check: 8 passed, 0 failed`)
 
 Open (none is in `signoff/pending`, which is empty):
+- `make signoff` does not rebuild r18's release 1.1 top on every host. On
+  r19's host the partition's detailed placement ended at 141,287.5 um of
+  wire (as r13's) instead of r18's 141,287.7 um, and the rebuilt top
+  carried other placement buffers on the ECO's cones. The ECO'd top then
+  misses `frozen` (14 removed cells that the generated table does not list,
+  18 listed that it did not remove) and the `cells_removed` goal (581
+  against at least 585), both of which name r18's base; setup +5.2 ps, hold
+  +3.3 ps and every other check passed. A table written from r19's own
+  logic stage passed `frozen`; it was not committed, and the goal was not
+  changed. The cause of the placement's two results was not traced
+  (`runs/make_signoff_r19.rst`)
 - the ECO's reroute: after any ECO change, release 1.1's stage and release
   1.2's both route every wire again from the global routes (22 minutes of
   detailed routing for release 1.2's top in r18 at 12 threads). Routing
@@ -169,13 +193,14 @@ ECO puts a buffer at each scan input whose first cell lies far from its pin
 change.
 
 How it is built:
-- `rtl/` and `tb/` stay release 1.1's. The change to the RTL, the reference
-  model and the bench is `eco/release_1_2.patch`, which make applies to a
-  copy in `build/eco/src`; `designs/qtm_slice_eco.json` runs the bench on
-  that copy, and `make check` runs the bench on both.
+- `rtl/` stays release 1.1's, and so does `tb/` but for tests added since
+  (the flip and saturation runs' checks of 1d89fa3). The change to the RTL,
+  the reference model and the bench is `eco/release_1_2.patch`, which make
+  applies to a copy in `build/eco/src`; `designs/qtm_slice_eco.json` runs
+  the bench on that copy, and `make check` runs the bench on both.
 - The bench tests the drop interrupt in the existing log and reset runs
-  (twelve runs, 20.6 s against 40). Saturation takes 2^32 drops, which no
-  bench run reaches, so `formal/` proves by k-induction that a counter at
+  (twelve runs, 8.9 s of simulation in r19 against sign-off's 40 s).
+  Saturation takes 2^32 drops, which no bench run reaches, so `formal/` proves by k-induction that a counter at
   its top stays there and that a drop at the top still sets IRQ bit 1, and
   the same proof fails on release 1.1's RTL. Sign-off's coverage has no
   point of its own for the held count, so nothing is excluded. The review
