@@ -103,7 +103,7 @@ $(BUILD)/qtm_slice/stamps/floorplan: $(BUILD)/qtm_pipe/6_final.odb
 # CI checks
 # Each runs on its own, and a failure does not stop the others. The bench runs
 # on release 1.1's RTL and on release 1.2's patched copy (eco/eco.mk).
-CHECKS := bench-qtm_pipe bench-qtm_slice bench-qtm_slice_eco proof-drop flow-qtm_pipe early-qtm_pipe early-qtm_slice early-qtm_slice_eco
+CHECKS := bench-qtm_pipe bench-qtm_slice bench-qtm_slice_eco proof-drop flow-qtm_pipe early-qtm_pipe early-qtm_slice early-qtm_slice_eco eco-table
 
 # Runs make PREFIX-ITEM for each item, goes on after a failure and counts them
 define run_items
@@ -126,7 +126,7 @@ check:
 
 # Partial runs keep out of build/signoff, where the levels' full runs stay.
 check-bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/check/signoff-$*
+	signoff run signoff/$*.toml $(SIGNOFF_PARTIAL_VARS) --only lock,design,bench,coverage,mutants --out $(BUILD)/check/signoff-$*
 
 # Flow through global placement of the partition, judged in a fresh session
 check-flow-%: $(BUILD)/%/$(CI_PRODUCT)
@@ -189,6 +189,7 @@ $(ITEM_DIR)/%.result: FORCE
 
 $(call item_results,$(PIPE_ITEMS)): $(BUILD)/qtm_pipe/$(LAST_PRODUCT)
 $(call item_results,$(SLICE_ITEMS)): $(ECO_DIR)/$(LAST_PRODUCT)
+$(call item_results,signoff-qtm_slice_eco): $(ECO_DIR)/eco_table.toml
 # Each item's make builds nothing that this make builds too: the patched
 # sources are written here, once, before the four-state item reads them.
 $(call item_results,four-state): $(ECO_SRC)/applied

@@ -264,11 +264,14 @@ change. Where the covering run has not been made yet, the row says so.
      - The swept cells are listed under ``except`` with the reason, or
        placement is carried by goals on ``cells_moved`` (0) and
        ``cells_removed``.
-     - The swept cells and the new flops are listed under ``except``
-       (``signoff/qtm_slice_eco.frozen.toml``, generated from the logic
-       stage), with goals on ``cells_moved`` (0), ``cells_added`` and
-       ``cells_removed``. Sign-off's frozen check passed on e1's ECO'd top
-       (``runs/eco_release_1_2.rst``).
+     - The swept cells and the new flops are listed under ``except``, with
+       goals on ``cells_moved`` (0), ``cells_added`` and ``cells_removed``.
+       The table and the bounds on ``cells_removed`` are written in the
+       build from the logic stage's report (``make eco-table``), since the
+       swept placement buffers differ from one build of release 1.1's top
+       to the next. Sign-off's frozen check passed on e1's ECO'd top
+       (``runs/eco_release_1_2.rst``), and ``make check`` runs the generator
+       on two builds' reports (``runs/eco_table.rst``).
    * - E5
      - Release 1.1's ECO stage reroutes every wire once anything changes.
        Hold buffers on the new scan links make it destroy every wire, and

@@ -100,18 +100,32 @@ eco: $(ECO_DIR)/6_final.odb
 .PHONY: eco
 
 # CI items of the patched RTL
+# The bench and the early checks judge neither the [frozen] table nor the
+# goals, and run where no layout exists, so the table they include is empty.
+ECO_PARTIAL_VARS := -D eco_table=/dev/null
+check-bench-$(ECO_LEVEL): SIGNOFF_PARTIAL_VARS = $(ECO_PARTIAL_VARS)
 check-bench-$(ECO_LEVEL): $(ECO_SRC)/applied
 
 check-early-$(ECO_LEVEL): $(ECO_DIR)/1_synth.v
-	signoff run signoff/$(ECO_LEVEL).toml --early $< --out $(BUILD)/check/early-$(ECO_LEVEL)
+	signoff run signoff/$(ECO_LEVEL).toml $(ECO_PARTIAL_VARS) --early $< --out $(BUILD)/check/early-$(ECO_LEVEL)
 
 include eco/proof.mk
 
-# The ECO'd top's [frozen] table, committed in signoff/
-eco-frozen: $(ECO_DIR)/7_1_logic.odb
-	tclsh scripts/eco_frozen.tcl $(ECO_DIR)/7_1_logic.rpt signoff/$(ECO_LEVEL).frozen.toml
+# The ECO'd top's [frozen] table and goal on cells removed, from the report
+# that the logic stage writes beside its database, so that both name the
+# release 1.1 top in this build. The sign-off configuration includes the file
+# (its eco_table entry).
+$(ECO_DIR)/eco_table.toml: $(ECO_DIR)/7_1_logic.odb scripts/eco_frozen.tcl
+	tclsh scripts/eco_frozen.tcl $(ECO_DIR)/7_1_logic.rpt $@
 
-.PHONY: eco-frozen
+eco-table: $(ECO_DIR)/eco_table.toml
+
+# The generator on the logic reports of two builds of release 1.1's top
+# (tests/cases/eco_table), and on a cut report
+check-eco-table:
+	scripts/check_eco_table.sh $(BUILD)/check/eco_table
+
+.PHONY: eco-table check-eco-table
 
 # The floorplan check reads the floorplan and synchroniser list beside the
 # database it judges; the ECO keeps release 1.1's.

@@ -11,7 +11,9 @@ Every run record names the CPU model of its host (the ``model name`` line of
 ``/proc/cpuinfo``) and the thread count the tools ran at (``THREADS``).
 r13 repeated r12's partition exactly on one host and r15 repeated r14 on
 another, but from equal inputs the partition's detailed placement ended at
-141,287.5 um of wire in r13 and at 141,287.7 um in r14.
+141,287.5 um of wire in r13 and at 141,287.7 um in r14. Four reruns of the
+stage on one host gave both results, parting at its last step,
+``optimize_mirroring`` (``eco_table``).
 The table has no column for the host, so it is read from the record.
 
 ==========  =========  ======  ==========  ==========  =========  ========  =====  ========  =========================
@@ -259,3 +261,8 @@ partition read r13's sign-off figures, and release 1.1's top was rebuilt
 unlike r18's; its rows are the two sign-off runs. It passed 34 of 35 items: the
 ECO'd top failed ``frozen`` and the ``cells_removed`` goal, since its sweep
 removed 581 cells of the rebuilt top where r18's removed 585.
+
+The table probe (``eco_table``) reran the partition's place stage four
+times from r19's floorplan and ran sign-off's ``frozen`` and ``goals`` twice
+on r19's ECO'd top, with the table that now follows the build; it adds no
+row.

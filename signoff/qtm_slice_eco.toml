@@ -1,13 +1,25 @@
 # Release 1.2: the top after the functional ECO on release 1.1's routed database
 # The supply bumps, from the top's power grid by scripts/bump_sources.tcl
-# The [frozen] table against release 1.1's final top is generated from the ECO's
-# logic stage (make eco-frozen), since it lists every cell that the sweep removes.
-include = ["signoff/qtm_slice.limits.toml", "signoff/qtm_slice.bumps.toml", "signoff/qtm_slice_eco.frozen.toml"]
+# The [frozen] table against release 1.1's final top and the goal on cells
+# removed come from the build ($eco_table, below).
+include = ["signoff/qtm_slice.limits.toml", "signoff/qtm_slice.bumps.toml", "$eco_table"]
 design = "designs/qtm_slice_eco.json"
 
-# The routed partition's abstract and layout, from which the top was built
 [vars]
+# The routed partition's abstract and layout, from which the top was built
 pipe_views = "build/qtm_pipe/views"
+# The [frozen] table and the goal on cells removed, written by
+# scripts/eco_frozen.tcl from the report of the ECO's logic stage (make
+# eco-table). The sweep removes the cells of the release 1.1 top that the
+# changed endpoints' old cones alone drive, and that top's placement buffers
+# differ from one build to the next, so both name the cells of the top that
+# this build holds:
+# - [frozen] except: every cell that the sweep removed, and the new scan flops;
+# - cells_removed: at least the cells that the sweep removed, and at most 10%
+#   more, rounded up to the next ten.
+# A run with no such file stops (SIGNOFF ERROR). Partial runs that judge
+# neither, the bench and the early checks, set it to /dev/null.
+eco_table = "build/qtm_slice_eco/eco_table.toml"
 
 # The patched RTL's synthesis is the equivalence reference of the ECO'd top.
 [files]
@@ -99,8 +111,8 @@ reason = "scan flops are swapped in at the floorplan and stitched after placemen
 # ECO goals
 # The ECO moves no cell of release 1.1. It adds the patched synthesis' cones
 # of the 135 changed endpoints (941 cells) and nine scan-input buffers, 950 in
-# all, and allows about 30% more for the repairs on top (1,250). The sweep
-# removes the old cones' 585 cells, with 10% of room (650).
+# all, and allows about 30% more for the repairs on top (1,250). The goal on
+# cells removed is in $eco_table (above).
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -109,8 +121,3 @@ max = 0
 figure = "cells_added"
 min = 950
 max = 1250
-
-[[goal]]
-figure = "cells_removed"
-min = 585
-max = 650

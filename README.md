@@ -37,10 +37,14 @@ r19 (`runs/make_signoff_r19.rst`) is the same command, without
 ran through every item and ended `signoff: 34 passed, 1 failed`: the
 partition read SIGNOFF PASS, but release 1.1's top was rebuilt unlike
 r18's, and the ECO'd top failed `frozen` and the `cells_removed` goal (581
-against at least 585), which name r18's base (see Open). Release 1.2
+against at least 585), which named r18's base. Release 1.2
 stays r18's. The commits after 4a23dd5 change `make signoff`'s item
-order (cee5e78), the bench and the patch's line numbers (1d89fa3), and
-documents; the RTL and the stage scripts are r18's.
+order (cee5e78), the bench and the patch's line numbers (1d89fa3), the
+ECO'd top's `[frozen]` list and `cells_removed` bounds, which are now
+written in the build from the base that it holds (see Release 1.2), and
+documents; the RTL and the stage scripts are r18's. With the new table,
+sign-off's `frozen` and `cells_removed` pass on r19's ECO'd top
+(`runs/eco_table.rst`); no clean `make signoff` has run with it yet.
 
 Release 1.1 is r15 at 6837054 (see Release 1.1 below); r18 rebuilt its
 partition with the same sign-off figures. Figures in this README come from
@@ -96,20 +100,18 @@ Closed:
   flat timing on the worst path through each of the partitions' port
   groups, where release 1.0's read 50.1 ps (`runs/views_release_1_1.rst`)
 - the withdrawn-memory step of `make signoff` with its failing case
-- CI (`make check`, which ends with `check: 8 passed, 0 failed`)
+- CI (`make check`, which ends with `check: 9 passed, 0 failed`)
 
 Open (none is in `signoff/pending`, which is empty):
-- `make signoff` does not rebuild r18's release 1.1 top on every host. On
-  r19's host the partition's detailed placement ended at 141,287.5 um of
-  wire (as r13's) instead of r18's 141,287.7 um, and the rebuilt top
-  carried other placement buffers on the ECO's cones. The ECO'd top then
-  misses `frozen` (14 removed cells that the generated table does not list,
-  18 listed that it did not remove) and the `cells_removed` goal (581
-  against at least 585), both of which name r18's base; setup +5.2 ps, hold
-  +3.3 ps and every other check passed. A table written from r19's own
-  logic stage passed `frozen`; it was not committed, and the goal was not
-  changed. The cause of the placement's two results was not traced
-  (`runs/make_signoff_r19.rst`)
+- release 1.1's top, the ECO's start, does not repeat from one clean run
+  to the next. The partition's placement ends at 141,287.5 or 141,287.7 um
+  of wire from equal inputs: four reruns on one host gave both, parting at
+  the last step, `optimize_mirroring`, whose result depends on state that
+  the database does not carry. The cause was not traced further
+  (`runs/eco_table.rst`). The ECO'd top's `[frozen]` list and
+  `cells_removed` bounds follow the build; the other checks read figures
+  with room (r19's top: setup +5.2 ps, port-register skew 43.2 ps against
+  45.5)
 - the ECO's reroute: after any ECO change, release 1.1's stage and release
   1.2's both route every wire again from the global routes (22 minutes of
   detailed routing for release 1.2's top in r18 at 12 threads). Routing
@@ -218,7 +220,15 @@ How it is built:
   `[frozen]` against release 1.1's final top (ports, pins, pin order,
   outline, placement, clock tree, M8 and M9, with the swept cells and new
   flops listed) and goals on the cells moved (0), added (950 to 1,250) and
-  removed (585 to 650). Every wire is routed again after the ECO, as in
+  removed (from the number swept to 10% more, rounded up to the next ten:
+  585 to 650 on r18's base). The sweep takes the placement buffers that
+  release 1.1's top carries on the old cones, and these differ from one
+  build of that top to the next, so the `[frozen]` list and the
+  `cells_removed` bounds are written in the build from the logic stage's
+  report (`make eco-table`, `scripts/eco_frozen.tcl`), and the
+  configuration includes that file; a run without it stops with SIGNOFF
+  ERROR. The bench and early runs, which judge neither, include an empty
+  file. Every wire is routed again after the ECO, as in
   release 1.1's own ECO stage, so `nets_rerouted` counts nearly every net
   and has no goal; routing only the changed nets with the other wires held
   was tried again and is described under Open.
@@ -374,10 +384,10 @@ The test command, which CI runs through `.ci/run`, is `make check`.
 
 | command | what it does |
 |---|---|
-| `make check` | sign-off's lock, design, bench, coverage and mutant checks on both levels, and on release 1.2's patched RTL; the drop-counter proof (`make check-proof-drop`, SymbiYosys), which must pass on the patched burst log and fail on release 1.1's; `qtm_pipe` through placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, the floorplan and scan chain check); and early sign-off on both levels and on the patched synthesis |
+| `make check` | sign-off's lock, design, bench, coverage and mutant checks on both levels, and on release 1.2's patched RTL; the drop-counter proof (`make check-proof-drop`, SymbiYosys), which must pass on the patched burst log and fail on release 1.1's; `qtm_pipe` through placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, the floorplan and scan chain check); early sign-off on both levels and on the patched synthesis; and the ECO table's generator on the logic reports of two builds of release 1.1's top and on a cut report (`make check-eco-table`, `tests/cases/eco_table`) |
 | `make` | both levels of release 1.1 through synthesis, scan, floorplan, power grid, placement, clock tree, routing, the timing ECO and finish (GDS, netlist, SPEF, and the partition's LEF and Liberty views) |
 | `make eco` | release 1.2 on release 1.1's final top, in `build/qtm_slice_eco`: the patch (`eco/release_1_2.patch`) applied to a copy of the RTL and bench, synthesis of the patched RTL, the changed cones copied in (`scripts/eco_cones.py`), placement, scan and sizing of the new cells, route, repair on extracted wires and finish (`eco/eco.mk`, `flow/eco_*.tcl`) |
-| `make eco-frozen` | the ECO'd top's `[frozen]` table (`signoff/qtm_slice_eco.frozen.toml`, generated, committed) from the logic stage's report |
+| `make eco-table` | the ECO'd top's `[frozen]` table and `cells_removed` goal (`build/qtm_slice_eco/eco_table.toml`, which `signoff/qtm_slice_eco.toml` includes) from the logic stage's report on the release 1.1 top in the build; `make signoff` writes it before the top's run |
 | `make signoff` | `make` and `make eco`, then `signoff run` on the partition and on the ECO'd top (release 1.1's top is built as the ECO's start and has no run of its own), the hand-off and context views and the project's own checks: scan shift simulation of every chain, floorplan and scan rules on the final layouts, four-state simulation, flat timing in both modes at SS and FF, flat clock insertion and skew, the sum of the two IR drops, the comparison of every view with flat timing (both levels and modes, SS, TT and FF), the boundary comparison of the partition views that the top's sign-off reads, and the late-only view's failing case. The items run three at a time where their inputs allow (`SIGNOFF_JOBS`), each with its log in `build/check/signoff` |
 | `make views` | the hand-off files of the partition and of the ECO'd top from their final databases, in `build/qtm_pipe/handoff` and `build/qtm_slice_eco/handoff` with a manifest: GDS, abstract LEF, a setup and a hold view at SS, TT and FF, netlists, SPEF and both modes' SDC (`runs/views_release_1_1.rst`) |
 | `make context` | the partition views that the top's sign-off reads, in `build/qtm_pipe/context`, written in the top's context with their derates |
@@ -385,8 +395,12 @@ The test command, which CI runs through `.ci/run`, is `make check`.
 | `make model` | the two Murphi models of the snapshot protocol and their broken variants (outside CI, needs Debian's `rumur`) |
 
 `make signoff` takes a few hours and runs outside CI. Give it a fixed
-`THREADS` (the flow's stages repeat exactly at one thread count), and
-`SIGNOFF_FLAGS=--record` for the run that sets the record. `runs/signoff.csv`
+`THREADS`, and `SIGNOFF_FLAGS=--record` for the run that sets the record.
+The stages do not all repeat exactly at one thread count: the partition's
+placement ends in one of two results from equal inputs on one host, and its
+detailed route differs between runs (see Open), so release 1.1's top, the
+ECO's start, can differ from one clean run to the next. The ECO'd top's
+checks that name that top's cells follow the build (see Release 1.2). `runs/signoff.csv`
 holds the main figures of the last recorded sign-off run, which the
 command's `record` check compares against. The own checks need
 Icarus Verilog, OpenSTA (`sta`) and Tcllib's `json` package besides the tools
