@@ -143,6 +143,8 @@ qtm_slice   86da859    route   +6.3        0           +3.4       0         0   
 qtm_slice   86da859    final   +6.3        0           +3.4       0         0      3,941     make_signoff_r18
 qtm_pipe    1d89fa3    final   +6.8        0           +1.7       0         0      \-        make_signoff_r19
 qtm_slice   1d89fa3    final   +5.2        0           +3.3       0         0      3,944     make_signoff_r19
+qtm_pipe    4e7954e    final   +6.8        0           +1.7       0         0      \-        make_signoff_r20
+qtm_slice   4e7954e    final   +5.2        0           +3.3       0         0      3,944     make_signoff_r20
 ==========  =========  ======  ==========  ==========  =========  ========  =====  ========  =========================
 
 Hold, read at the same points (worst of SS and FF): the partition -5.3 ps
@@ -261,6 +263,13 @@ partition read r13's sign-off figures, and release 1.1's top was rebuilt
 unlike r18's; its rows are the two sign-off runs. It passed 34 of 35 items: the
 ECO'd top failed ``frozen`` and the ``cells_removed`` goal, since its sweep
 removed 581 cells of the rebuilt top where r18's removed 585.
+
+Run r20 (``make_signoff_r20``) is ``make signoff`` from a clean clone at
+4e7954e, where the ECO'd top's ``[frozen]`` list and ``cells_removed``
+bounds follow the build, with 12 threads on the same host as r19, without
+``--record``, and passed all 35 items. Its partition placement and
+release 1.1's top equal r19's byte for byte, and so does its ECO'd top's
+database; its rows are the two sign-off runs.
 
 The table probe (``eco_table``) reran the partition's place stage four
 times from r19's floorplan and ran sign-off's ``frozen`` and ``goals`` twice

@@ -32,19 +32,23 @@ ECO'd top's sign-off runs read SIGNOFF PASS and are recorded in
 the release runs (`signoff run --release`) of both levels followed on the
 same databases and read SIGNOFF PASS.
 
-r19 (`runs/make_signoff_r19.rst`) is the same command, without
-`--record`, from a clean clone at 1d89fa3 on a new host (Debian 13). It
-ran through every item and ended `signoff: 34 passed, 1 failed`: the
-partition read SIGNOFF PASS, but release 1.1's top was rebuilt unlike
-r18's, and the ECO'd top failed `frozen` and the `cells_removed` goal (581
-against at least 585), which named r18's base. Release 1.2
-stays r18's. The commits after 4a23dd5 change `make signoff`'s item
-order (cee5e78), the bench and the patch's line numbers (1d89fa3), the
-ECO'd top's `[frozen]` list and `cells_removed` bounds, which are now
-written in the build from the base that it holds (see Release 1.2), and
-documents; the RTL and the stage scripts are r18's. With the new table,
-sign-off's `frozen` and `cells_removed` pass on r19's ECO'd top
-(`runs/eco_table.rst`); no clean `make signoff` has run with it yet.
+`make signoff` from a clean clone passes on a host whose rebuild of
+release 1.1's top differs from r18's. r20 (`runs/make_signoff_r20.rst`) is
+`make signoff THREADS=12`, without `--record`, from a clean clone at
+4e7954e on a Debian 13 host, and ended `signoff: 35 passed, 0 failed`
+after 2 hours 37 minutes. Its partition placement and release 1.1's top
+equal those of r19, which failed there (`runs/make_signoff_r19.rst`):
+the ECO's sweep removed 581 cells, not r18's 585, and the ECO'd top failed
+`frozen` and the `cells_removed` goal, which then named r18's build. Since
+4e7954e both are written in the build from the logic stage's report on the
+top that the build holds (see Release 1.2, `runs/eco_table.rst`), and r20's
+ECO'd top read SIGNOFF PASS with `frozen` 9 of 9 and goals 10 of 10 (setup
++5.2 ps, hold +3.3 ps). The release runs of both levels on r20's databases
+read SIGNOFF PASS. Release 1.2 stays r18's layout and record
+(`runs/signoff.csv`); r20 builds the same release from the same RTL and
+stage scripts, on the other placement result. The commits after 4a23dd5
+change `make signoff`'s item order (cee5e78), the bench and the patch's
+line numbers (1d89fa3), the ECO's table (4e7954e) and documents.
 
 Release 1.1 is r15 at 6837054 (see Release 1.1 below); r18 rebuilt its
 partition with the same sign-off figures. Figures in this README come from
@@ -80,7 +84,10 @@ Closed:
 - release 1.2's top, `qtm_slice_eco`: SIGNOFF PASS with setup +6.3 ps and
   hold +3.4 ps, `frozen` against release 1.1's top and the goals on cells
   moved (0), added (978) and removed (585) passing, and every item of
-  `make signoff` passing on it (r18, see Release 1.2)
+  `make signoff` passing on it (r18, see Release 1.2); on the other
+  placement result of the partition, SIGNOFF PASS with setup +5.2 ps and
+  hold +3.3 ps, 980 cells added and 581 removed, and every item passing
+  (r20)
 - release 1.1's top `qtm_slice`: SIGNOFF PASS with setup +5.4 ps and hold +3.0 ps,
   clock-pin slew 33.0 ps at TT against 60 (r12 missed it with 61.7 ps, and
   the tree stage now moves leaf buffers to their registers), IR drop 1.29%
@@ -109,9 +116,10 @@ Open (none is in `signoff/pending`, which is empty):
   the last step, `optimize_mirroring`, whose result depends on state that
   the database does not carry. The cause was not traced further
   (`runs/eco_table.rst`). The ECO'd top's `[frozen]` list and
-  `cells_removed` bounds follow the build; the other checks read figures
-  with room (r19's top: setup +5.2 ps, port-register skew 43.2 ps against
-  45.5)
+  `cells_removed` bounds follow the build, and both results have passed
+  every item (r18 and r20). No sign-off run on a top of r18's result has used the
+  generated table; `make check` checks the generator's table for r18's
+  base
 - the ECO's reroute: after any ECO change, release 1.1's stage and release
   1.2's both route every wire again from the global routes (22 minutes of
   detailed routing for release 1.2's top in r18 at 12 threads). Routing
@@ -139,8 +147,8 @@ Open (none is in `signoff/pending`, which is empty):
 - the checks of the hand-off views are single numbers taken at a BUFx4's
   slew on each pin; the top's sign-off reads views with check tables over
   the slew, but the hand-off set has none
-- the top's port-register skew at SS is 29.0 ps in r18 against 45.5 (31.1 in
-  r14 and r15, 44.0 in r13); its latest register is in burst-log FIFO 1 in
+- the top's port-register skew at SS is 29.0 ps in r18 and 43.2 ps in r19
+  and r20 against 45.5 (31.1 in r14 and r15, 44.0 in r13); its latest register is in burst-log FIFO 1 in
   r18 as in r14 and r15, which the placer puts in two halves (116 um apart in r13), giving its
   gated trees a third level. Splitting its entry gates should gain 40 to 50
   ps and was not run (`runs/slice_port_skew.rst`, traced on r13)
