@@ -15,8 +15,9 @@ Tcl flow under make.
 ![qtm_slice after routing](runs/qtm_slice_final.png)
 
 The top `qtm_slice` after the release 1.2 ECO (run r18), with its four
-partitions (above). The routed partition, unchanged since r14, is in
-`runs/qtm_pipe_final.png`.
+partitions (above). The routed partition of r18 is in
+`runs/qtm_pipe_final.png`, and both levels as r20 built them in
+`runs/qtm_slice_final_r20.png` and `runs/qtm_pipe_final_r20.png`.
 
 Release 1.2 is signed off at both levels. It is a functional change (drop
 interrupt, LOG_DROP held at its top, new ID) made as an ECO on release
